@@ -166,6 +166,13 @@ The entry fetched is:
   among the 32 that follow the last one fetched, or the last one fetched
   again if none has beam b.
 
+When several events meet, the latest wins: a refusal during a search
+restarts it with the new beam, and a refusal in the cycle of a fetch start
+holds the start back. A search ends early when it comes back to the last
+entry fetched, with the same result as the full 32. Disabling a lane stops
+its search and restarts it from entry 0; a fetch already started
+completes.
+
 A missing tag therefore costs one dwell, and a repeated tag of the current
 beam costs none. A stray tag of another beam costs its own dwell and the
 next one.
@@ -239,14 +246,18 @@ Address                  Name            Access  Reset       Content
 0x0002                   SYSREF_REARM    WO      .           1 in bit L re-arms lane L; reads 0
 0x0003                   PHASE_ERROR     RW1C    0           bit L: a later SYSREF missed the phase
 0x0004                   PHASE_LOCKED    RO      0           bit L: lane L has taken its phase
-0x0005                   TLM_COUNT       RC      0           reports applied; a write clears
+0x0005                   TLM_COUNT       RC      0           reports applied; a read or write clears
 0x0010 + L               LANE_COUNT      RC      0           bits 15:0 accepted, 31:16 refused tags
 0x0018 + L               LANE_STATUS     RO      0           bits 2:0 last refused beam, bit 8 ready
 0x1000 + 0x100 L + e     SCHEDULE        RW      .           entry e (0 to 255) of lane L's schedule
 0x4000 + 0x100 s + 4e+t  STORE           RO      .           bits 27:0 hold tap t of entry e of set s
 =======================  ==============  ======  ==========  ==========================================
 
-The counters wrap. A schedule entry holds the set in bits 5:0, the beam in
+The counters wrap. A read of LANE_COUNT or TLM_COUNT returns the count and
+clears it, and a write also clears TLM_COUNT; an event in the clearing
+cycle is kept, so the count restarts at 1. A write to PHASE_ERROR in the
+cycle of a new phase error leaves that bit set. STORE reads return zero in
+bits 31:28, and writes to STORE are answered and ignored. A schedule entry holds the set in bits 5:0, the beam in
 bits 10:8, the blend step in bits 21:16 (values above 32 act as 32) and
 the last-entry flag in bit 31. The schedule and the store are not cleared
 by any reset.

@@ -116,9 +116,12 @@ pipeline latency) fit the guard of 128 cycles.
 drives the clk_link tree and ``sout_clk``. It is held low in reset and
 runs from release. The clk_dsp domain keeps a twin of its phase, so no
 logic uses a clock as data. A SYSREF phase is taken by holding the
-divider for one extra clk_dsp cycle when the phase differs. The pair
-register is written in clk_dsp, one half a cycle, and the clk_link output
-register takes it flop to flop in one clk_dsp cycle. The clk_link tree is
+divider for one extra clk_dsp cycle when the phase differs. The first
+result of a pair is held for one cycle and the whole 64-bit pair register
+is written on the next clk_dsp edge, and the clk_link output register takes
+it flop to flop in one clk_dsp cycle. The lane registers ``rst_dsp_n``
+once at its boundary, so its reset and release, and the stop of
+``sout_clk``, lag the port by one clk_dsp edge. The clk_link tree is
 built to the insertion of the clk_dsp leaves that launch this transfer.
 
 3 Top level

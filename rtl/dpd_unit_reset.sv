@@ -1,0 +1,152 @@
+// ----------------------------------------------------------------------------
+// dpd_unit_reset.sv : joint reset handshake of a clock crossing
+// ----------------------------------------------------------------------------
+module dpd_unit_reset (
+  input  logic lead_clk,
+  input  logic lead_reset,
+  output logic lead_held,
+  output logic lead_clear,
+  input  logic follow_clk,
+  input  logic follow_reset,
+  input  logic follow_idle,
+  output logic follow_held,
+  output logic follow_clear
+);
+
+  typedef enum logic [2:0] {
+    LEAD_RUN,
+    LEAD_START,
+    LEAD_REQUEST,
+    LEAD_CLEAR,
+    LEAD_SETTLE,
+    LEAD_CLOSE
+  } lead_state_t;
+
+  typedef enum logic [1:0] {
+    FOLLOW_RUN,
+    FOLLOW_WANT,
+    FOLLOW_HOLD,
+    FOLLOW_ACKNOWLEDGE
+  } follow_state_t;
+
+  lead_state_t   lead_state;
+  lead_state_t   lead_next;
+  follow_state_t follow_state;
+  follow_state_t follow_next;
+  logic          request;
+  logic          acknowledge;
+  logic          demand;
+  logic          request_sync;
+  logic          acknowledge_sync;
+  logic          demand_sync;
+
+  // ==========================================================================
+  // Lead side
+  // ==========================================================================
+
+  dpd_sync #(
+    .WIDTH (2)
+  ) u_lead_sync (
+    .clk (lead_clk),
+    .d   ({acknowledge, demand}),
+    .q   ({acknowledge_sync, demand_sync})
+  );
+
+  // A side clears its crossing state only while the other side is held. The
+  // lead clears once the follow side has acknowledged, and drops the request
+  // one edge after its clear has taken effect, so the follow side never sees
+  // the request fall before the cleared state.
+  always_comb begin
+    lead_next = lead_state;
+    case (lead_state)
+      LEAD_RUN: begin
+        if (lead_reset || demand_sync) begin
+          lead_next = LEAD_START;
+        end
+      end
+      LEAD_START: begin
+        if (!acknowledge_sync) begin
+          lead_next = LEAD_REQUEST;
+        end
+      end
+      LEAD_REQUEST: begin
+        if (acknowledge_sync) begin
+          lead_next = LEAD_CLEAR;
+        end
+      end
+      LEAD_CLEAR: begin
+        lead_next = LEAD_SETTLE;
+      end
+      LEAD_SETTLE: begin
+        lead_next = LEAD_CLOSE;
+      end
+      LEAD_CLOSE: begin
+        if (!acknowledge_sync && !lead_reset) begin
+          lead_next = demand_sync ? LEAD_START : LEAD_RUN;
+        end
+      end
+      default: begin
+        lead_next = LEAD_START;
+      end
+    endcase
+  end
+
+  always_ff @(posedge lead_clk) begin
+    lead_state <= lead_next;
+    lead_held  <= lead_next != LEAD_RUN;
+    lead_clear <= lead_next inside {LEAD_CLEAR, LEAD_SETTLE, LEAD_CLOSE};
+    request    <= lead_next inside {LEAD_REQUEST, LEAD_CLEAR, LEAD_SETTLE};
+  end
+
+  // ==========================================================================
+  // Follow side
+  // ==========================================================================
+
+  dpd_sync u_follow_sync (
+    .clk (follow_clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  // The follow side is released while the lead side is still held, so the
+  // lead side is always the last to leave reset.
+  always_comb begin
+    follow_next = follow_state;
+    case (follow_state)
+      FOLLOW_RUN: begin
+        if (request_sync) begin
+          follow_next = FOLLOW_HOLD;
+        end else if (follow_reset) begin
+          follow_next = FOLLOW_WANT;
+        end
+      end
+      FOLLOW_WANT: begin
+        if (request_sync) begin
+          follow_next = FOLLOW_HOLD;
+        end
+      end
+      FOLLOW_HOLD: begin
+        if (follow_idle) begin
+          follow_next = FOLLOW_ACKNOWLEDGE;
+        end
+      end
+      FOLLOW_ACKNOWLEDGE: begin
+        if (!request_sync && !follow_reset) begin
+          follow_next = FOLLOW_RUN;
+        end
+      end
+      default: begin
+        follow_next = FOLLOW_WANT;
+      end
+    endcase
+  end
+
+  always_ff @(posedge follow_clk) begin
+    follow_state <= follow_next;
+    follow_held  <= follow_next != FOLLOW_RUN;
+    follow_clear <= follow_next inside {FOLLOW_HOLD, FOLLOW_ACKNOWLEDGE};
+    demand       <= follow_next == FOLLOW_WANT;
+    acknowledge  <= follow_next == FOLLOW_ACKNOWLEDGE;
+  end
+
+endmodule
