@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# dpd_lane.func.sdc : lane constraints in functional mode
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Functional mode holds both test inputs low, so every root mux passes its
+# functional clock and every scan flop loads D.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The scan clock is idle in functional mode.
+set_case_analysis 0 [get_ports clk_scan]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk_dsp -period 709.2 [get_ports clk_dsp]
+
+# clk_link is defined at the link clock mux output, not on the divider flop,
+# because the tree builder fails on a generated clock at a register output.
+create_generated_clock -name clk_link -source [get_ports clk_dsp] -divide_by 2 \
+  [get_pins u_link_clock_mux.u_cell/Y]
+
+# The forwarded copy on sout_clk is the reference of the link outputs.
+create_generated_clock -name clk_link_out -master_clock clk_link -divide_by 1 \
+  -source [get_pins u_link_clock_mux.u_cell/Y] [get_ports sout_clk]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The gain RAMs have a typical view only, so they carry twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ============================================================================
+# Port environment
+# ============================================================================
+
+# Timing views are written with ::writing_views set, because a view would
+# count the port driver into every arc.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set dsp [at_mean_arrival clk_dsp]
+
+# ============================================================================
+# Sample input (clk_dsp)
+# ============================================================================
+
+# The lane registers sit about 70 ps later on the clk_dsp tree than the
+# top's, so a sample that changes at the top's mean edge arrives early here.
+set sample_in [get_ports {sin_tvalid sin_tdata[*] sin_tuser[*]}]
+set_input_delay  {*}$dsp -max 400 $sample_in
+set_input_delay  {*}$dsp -min -70 $sample_in
+
+set_output_delay {*}$dsp -max 410 [get_ports sin_tready]
+set_output_delay {*}$dsp -min   0 [get_ports sin_tready]
+
+# ============================================================================
+# Kernel fetch, control and status (clk_dsp)
+# ============================================================================
+
+# The top's spine registers launch 70 ps ahead of the lane's, less their
+# clock to output.
+set spine_in [get_ports {fch_* kctl_* sysref rst_dsp_n}]
+set_input_delay  {*}$dsp -max 350 $spine_in
+set_input_delay  {*}$dsp -min -50 $spine_in
+
+set_output_delay {*}$dsp -max 350 [get_ports kst_*]
+set_output_delay {*}$dsp -min   0 [get_ports kst_*]
+
+# ============================================================================
+# Sample output (clk_link)
+# ============================================================================
+
+set sample_out [get_ports {sout_data[*] sout_valid}]
+set_output_delay -clock clk_link_out -max 750 $sample_out
+set_output_delay -clock clk_link_out -min -50 $sample_out
+
+# ============================================================================
+# Scan ports (clk_dsp)
+# ============================================================================
+
+# clk_scan is idle in functional mode, so the chain ends are timed as the
+# sample ports beside them.
+set_input_delay  {*}$dsp -max 400 [get_ports scan_in[*]]
+set_input_delay  {*}$dsp -min -70 [get_ports scan_in[*]]
+
+set_output_delay {*}$dsp -max 410 [get_ports scan_out[*]]
+set_output_delay {*}$dsp -min   0 [get_ports scan_out[*]]

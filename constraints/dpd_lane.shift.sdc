@@ -1,0 +1,67 @@
+# ----------------------------------------------------------------------------
+# dpd_lane.shift.sdc : lane constraints in scan shift
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift holds both test inputs high, so every root mux passes clk_scan and
+# every scan flop loads SI.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The functional clock is idle in shift.
+set_case_analysis 0 [get_ports clk_dsp]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+
+# sout_clk forwards clk_scan in shift.
+create_generated_clock -name clk_scan_out -source [get_ports clk_scan] -divide_by 1 \
+  [get_ports sout_clk]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The gain RAMs have a typical view only, so they carry twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ============================================================================
+# Port environment
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival clk_scan]
+
+# ============================================================================
+# Every port (clk_scan)
+# ============================================================================
+
+set shift_in [get_ports {sin_tvalid sin_tdata[*] sin_tuser[*] fch_* kctl_* sysref rst_dsp_n scan_in[*]}]
+set_input_delay  {*}$scan -max 3200 $shift_in
+set_input_delay  {*}$scan -min -100 $shift_in
+
+set shift_out [get_ports {sin_tready kst_* sout_data[*] sout_valid scan_out[*]}]
+set_output_delay {*}$scan -max 3200 $shift_out
+set_output_delay {*}$scan -min    0 $shift_out

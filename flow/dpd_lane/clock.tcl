@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# clock.tcl : dpd_lane clock trees, setup repair and hold passes
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+stage_begin clock
+stage_load_scenes place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+remove_unnamed_hold_buffers
+
+# ============================================================================
+# Divider at the clock pin
+# ============================================================================
+
+set dividers {}
+foreach inst [$block getInsts] {
+  if {[string match $divider_pattern [$inst getName]]} {
+    lappend dividers $inst
+  }
+}
+if {[llength $dividers] != 1} {
+  error "[llength $dividers] instances match $divider_pattern, not one"
+}
+set divider [lindex $dividers 0]
+set link_inverter [[net_driver [[iterm_named [$block findInst $link_clock_mux] A1] getNet]] getInst]
+
+# The divider, the cell behind it and both root muxes sit at the pin, in
+# the fastest flavor, so that clk_link starts as early as it can.
+set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set pin_x   [expr {[$pin_box xMin] - [dbu 4.0]}]
+set pin_y   [$pin_box yMin]
+foreach inst [list $divider $link_inverter [$block findInst $link_clock_mux] [$block findInst $dsp_clock_mux]] {
+  regsub {_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] {_ASAP7_75t_SL} faster
+  replace_cell [get_cells [$inst getName]] $faster
+  $inst setLocation $pin_x $pin_y
+}
+detailed_placement
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+set divider_clock [detach_clock_pins [list [iterm_named $divider CLK]]]
+set ram_clocks    [detach_clock_pins [macro_clock_pins $gain_ram_master $ram_clock_pins]]
+
+# The port net carries one load, the root mux beside the pin.
+set_cts_config -skip_nets [[[$block findBTerm $clock_port] getNet] getName]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones
+
+set root_net [output_net_of $dsp_clock_mux Y]
+[lindex $divider_clock 0] connect $root_net
+hang_on_leaves $ram_clocks $root_net gain_ram_clock
+report_cts -out_file $build_dir/reports/clock.cts
+
+# ============================================================================
+# clk_link against its launching leaves
+# ============================================================================
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+match_transfer clk_dsp clk_link $link_delay_cells link_launch_delay [mode_scenes func]
+detailed_placement
+
+# ============================================================================
+# Setup behind the tree
+# ============================================================================
+
+read_modes_behind_tree [list func $sdc_file]
+estimate_parasitics -placement
+repair_design
+
+# Input paths are repaired with extra setup slack, since their hold window
+# is narrow and the hold passes spend it on delay cells.
+set_path_margin -setup -from [all_inputs] $port_setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+unset_path_exceptions -setup -from [all_inputs]
+remove_unnamed_hold_buffers
+detailed_placement
+
+# ============================================================================
+# Hold passes
+# ============================================================================
+
+read_mode shift $shift_sdc_file
+estimate_parasitics -placement
+set hold_report $build_dir/reports/clock.hold
+file delete $hold_report
+foreach cause $hold_causes {
+  hold_pass $cause $hold_margin {func shift} $hold_report
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_hold_left {func shift} $hold_report
+check_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set_mode func
+report_stage
+report_timing_summary
+stage_save

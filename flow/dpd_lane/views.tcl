@@ -1,0 +1,26 @@
+# ----------------------------------------------------------------------------
+# views.tcl : dpd_lane timing view of one corner
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+set corner_name   [setting_from_env LAYOUT_CORNER slow]
+set timing_corner ""
+dict for {tag name} $corner_names {
+  if {$name eq $corner_name} {
+    set timing_corner $tag
+  }
+}
+if {$timing_corner eq ""} {
+  error "corner $corner_name is not one of [dict values $corner_names]"
+}
+stage_begin views_$corner_name
+
+# The view is read with a driver at every port of the top, so the lane's
+# own driving cells stay out of its arcs.
+set ::writing_views 1
+stage_load $abstract_source
+estimate_parasitics -placement
+
+file mkdir $abstract_dir
+write_timing_model -library_name ${design_name}_$corner_name $abstract_dir/${design_name}_$corner_name.lib
+puts "timing view $corner_name written from $abstract_source"

@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# clock.tcl : dpd_top clock trees, setup repair and hold passes
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+stage_begin clock
+stage_load_scenes place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+remove_unnamed_hold_buffers
+
+# ============================================================================
+# Root muxes
+# ============================================================================
+
+# Each root mux sits at its clock port in the fastest flavor.
+foreach mux_name $clock_muxes {
+  set mux [$block findInst $mux_name]
+  set port_net [[iterm_named $mux A1] getNet]
+  set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  regsub {_ASAP7_75t_(R|L)$} [[$mux getMaster] getName] {_ASAP7_75t_SL} faster
+  replace_cell [get_cells $mux_name] $faster
+  $mux setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [dbu 2.0]}]
+}
+detailed_placement
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+# The clk_dsp port net keeps only the lanes' clock pins, so that its tree
+# matches the taps to the lanes. The root mux and the RAMs join after.
+set dsp_mux    [$block findInst $dsp_clock_mux]
+set port_net   [[iterm_named $dsp_mux A1] getNet]
+set mux_input  [detach_clock_pins [list [iterm_named $dsp_mux A1]]]
+set ram_clocks [detach_clock_pins [concat [macro_clock_pins $bank_master $ram_clock_pins] \
+                                          [macro_clock_pins $schedule_master $ram_clock_pins]]]
+
+set tree_nets [list [$port_net getName]]
+foreach mux_name $clock_muxes {
+  lappend tree_nets [[output_net_of $mux_name Y] getName]
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones
+
+# The root mux hangs on a twin of the lane tap nearest to it, so that the
+# top's registers follow the lanes' taps as the lanes' own registers do.
+set taps {}
+foreach iterm [macro_clock_pins $lane_master $clock_port] {
+  lappend taps [[net_driver [$iterm getNet]] getInst]
+}
+lassign [$dsp_mux getLocation] mux_x mux_y
+set tap    [nearest_instance $mux_x $mux_y $taps]
+set twin   [odb::dbInst_create $block [$tap getMaster] dsp_root_tap]
+set twin_net [odb::dbNet_create $block dsp_root_tap_net]
+$twin_net setSigType CLOCK
+[iterm_named $twin A] connect [[iterm_named $tap A] getNet]
+[iterm_named $twin Y] connect $twin_net
+[lindex $mux_input 0] connect $twin_net
+$twin setLocation $mux_x $mux_y
+$twin setPlacementStatus PLACED
+
+set register_root [output_net_of $dsp_clock_mux Y]
+hang_on_leaves $ram_clocks $register_root ram_clock
+detailed_placement
+report_cts -out_file $build_dir/reports/clock.cts
+
+# clk_scan reaches the root muxes and every lane's scan clock pin, and is
+# a clock in shift alone.
+set scan_clock_net [[[$block findBTerm $scan_clock_port] getNet] getName]
+clock_tree_synthesis -clk_nets [list $scan_clock_net] -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach scene [mode_scenes func] {
+  set arrivals [dict values [register_arrivals clk_dsp $scene]]
+  puts [format "clock: %s clk_dsp registers %.1f to %.1f ps, mean %.1f ps" $scene \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_of $arrivals]]
+  foreach master [list $lane_master $bank_master $schedule_master] pin [list $clock_port clk clk] {
+    foreach iterm [macro_clock_pins $master $pin] {
+      set name [[$iterm getInst] getName]/$pin
+      with_output_to_variable text {report_arrival -scene $scene -digits 1 [get_pins $name]}
+      regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late
+      puts [format "clock: %s %s %.1f to %.1f ps, slew %.1f ps" $scene $name $early $late \
+        [get_property [get_pins $name] slew_max]]
+    }
+  }
+}
+
+# ============================================================================
+# Setup behind the tree
+# ============================================================================
+
+read_modes_behind_tree [list func $sdc_file shift $shift_sdc_file]
+set_mode func
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+remove_unnamed_hold_buffers
+detailed_placement
+
+# ============================================================================
+# Hold passes
+# ============================================================================
+
+estimate_parasitics -placement
+set hold_report $build_dir/reports/clock.hold
+file delete $hold_report
+foreach cause $hold_causes {
+  hold_pass $cause $hold_margin {func shift} $hold_report
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_hold_left {func shift} $hold_report
+check_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set_mode func
+report_stage
+report_timing_summary
+stage_save

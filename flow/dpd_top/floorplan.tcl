@@ -1,0 +1,205 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl : dpd_top outline, lanes, kernel store, pins and scan flops
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+stage_begin floorplan
+
+read_design_views
+read_verilog $netlist_file
+link_design $design_name
+read_constraints
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set lanes     [instances_of_master $lane_master]
+set banks     [instances_of_master $bank_master]
+set schedules [instances_of_master $schedule_master]
+lassign [macro_size [lindex $lanes 0]]     lane_width     lane_height
+lassign [macro_size [lindex $banks 0]]     bank_width     bank_height
+lassign [macro_size [lindex $schedules 0]] schedule_width schedule_height
+
+set scan_plan      [scan_swap_plan $scan_exclude]
+set cell_area      [expr {[standard_cell_area] + [scan_swap_area_gain $scan_plan]}]
+set lane_area      [expr {[llength $lanes] * $lane_width * $lane_height}]
+set own_macro_area [expr {[macro_area] - $lane_area}]
+set own_needed     [expr {($cell_area * $placement_growth + $own_macro_area) / $utilization}]
+
+# Mirrored bank pairs face a pin channel; neighbouring pairs stand back to
+# back with no gap.
+set bank_x       [snap_up $core_margin_x $macro_step]
+set pairs        [expr {[llength $banks] / 4}]
+set right_offset [snap_up [expr {$bank_width + $bank_channel}] $macro_step]
+set pair_width   [snap_up [expr {$right_offset + $bank_width}] $macro_step]
+set banks_east   [expr {$bank_x + ($pairs - 1) * $pair_width + $right_offset + $bank_width}]
+set spine_min    [expr {$schedule_width + 3 * $macro_halo_x + $min_row_piece}]
+set south_spine  [expr {$schedule_width + 4 * $macro_halo_x + $min_row_piece + $sequencer_row}]
+
+# Each quadrant is as tall as two pairs of abutted lanes, or as the two bank rows
+# with the logic band above them. Its width gives the top's own area at the
+# target utilization, but never less than the lanes or the banks with their
+# spines.
+set lane_stack [expr {2 * $core_margin_y + 4 * $lane_height + 2 * $lane_channel}]
+set bank_stack [expr {$core_margin_y + 2 * $bank_height + $bank_row_gap + $macro_halo_y + $logic_band}]
+set quadrant_y [snap_up [expr {max($lane_stack, $bank_stack)}] $outline_step_y]
+
+# The core of an L loses a margin along each edge, 4 (qx + qy) in all.
+set lane_column [expr {2 * $core_margin_x + $edge_strip + $lane_width + $spine_min}]
+set quadrant_x [expr {max(($own_needed + $lane_area + 4 * $core_margin_x * $quadrant_y - 4 * $core_margin_x ** 2)
+                          / (3 * $quadrant_y - 4 * $core_margin_y),
+                          $lane_column,
+                          ($banks_east + $macro_halo_x + $south_spine + $lane_width + $edge_strip + $core_margin_x) / 2.0,
+                          $banks_east + $macro_halo_x)}]
+set quadrant_x [snap_up $quadrant_x $outline_step_x]
+
+set die_x    [expr {2 * $quadrant_x}]
+set die_y    [expr {2 * $quadrant_y}]
+set margin_x $core_margin_x
+set margin_y $core_margin_y
+
+# The link takes the north-east quadrant.
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0  $die_x 0  $die_x $quadrant_y  $quadrant_x $quadrant_y  $quadrant_x $die_y  0 $die_y] \
+  -core_area [list $margin_x $margin_y \
+                   [expr {$die_x - $margin_x}] $margin_y \
+                   [expr {$die_x - $margin_x}] [expr {$quadrant_y - $margin_y}] \
+                   [expr {$quadrant_x - $margin_x}] [expr {$quadrant_y - $margin_y}] \
+                   [expr {$quadrant_x - $margin_x}] [expr {$die_y - $margin_y}] \
+                   $margin_x [expr {$die_y - $margin_y}]]
+make_kit_tracks
+puts [format "outline L of %.3f x %.3f um, link quadrant %.3f x %.3f um" $die_x $die_y $quadrant_x $quadrant_y]
+
+# ============================================================================
+# Lanes
+# ============================================================================
+
+# Lanes 0 to 3 stack down from the north core edge, lanes 4 to 7 up from the
+# south one, in abutted pairs. The lanes' outer pins lie in their northern
+# half, so the channel in each stack and the rows beyond it hold the port
+# buffers of every lane. A strip on the outer edge keeps the ports clear of
+# the lanes.
+set west_x  [snap_up [expr {$margin_x + $edge_strip}] $outline_step_x]
+set east_x  [snap_down [expr {$die_x - $margin_x - $edge_strip - $lane_width}] $outline_step_x]
+set north_y [expr {$die_y - $margin_y - $lane_height}]
+
+set lane_y [dict create]
+foreach lane $lanes {
+  regexp {(\d+)$} [$lane getName] -> number
+  set place [expr {$number % 4}]
+  set y_offset [expr {$place * $lane_height + ($place + 1) / 2 * $lane_channel}]
+  if {$number < 4} {
+    set y [expr {$north_y - $y_offset}]
+    place_macro -macro_name [$lane getName] -location [list $west_x $y] -orientation R0 -exact
+  } else {
+    set y [expr {$margin_y + $y_offset}]
+    place_macro -macro_name [$lane getName] -location [list $east_x $y] -orientation MY -exact
+  }
+  $lane setPlacementStatus FIRM
+  dict set lane_y $number $y
+}
+
+# ============================================================================
+# Kernel store and schedule RAMs
+# ============================================================================
+
+# Two rows of banks from the south-west corner, in pairs whose pins face
+# the channel between them. The channels carry wires only. The rows between
+# the bank rows take the clock buffers and hold cells of the pins that meet
+# there, and every bank register sits in the logic band above.
+set bank_rows_y [list $margin_y [expr {$margin_y + $bank_height + $bank_row_gap}]]
+set index 0
+foreach bank $banks {
+  set row  [expr {$index / (2 * $pairs)}]
+  set pair [expr {($index % (2 * $pairs)) / 2}]
+  set side [expr {$index % 2}]
+  set x [expr {$bank_x + $pair * $pair_width + $side * $right_offset}]
+  place_macro_at $bank $x [lindex $bank_rows_y $row] [expr {$side ? "R0" : "MY"}]
+  incr index
+}
+
+# Each schedule RAM sits in the spine beside its lane, pins toward the lane.
+# In the south-east spine a row piece stays between RAM and lane for the
+# sequencer and the lane's fetch register, and the fetch buses pass west of
+# the RAMs.
+foreach schedule $schedules {
+  regexp {u_seq(\d+)} [$schedule getName] -> number
+  set y [snap_up [expr {[dict get $lane_y $number] + ($lane_height - $schedule_height) / 2}] $row_height]
+  if {$number < 4} {
+    set x [expr {$quadrant_x - $margin_x - $schedule_width}]
+    place_macro_at $schedule [snap_down $x $macro_step] $y R0
+  } else {
+    set x [expr {$east_x - 2 * $macro_halo_x - $sequencer_row - $schedule_width}]
+    place_macro_at $schedule [snap_down $x $macro_step] $y MY
+  }
+}
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+insert_taps $tap_distance $macro_halo_x $macro_halo_y $min_row_piece
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Sample inputs and lane chains face their lane on the outer edge, sample
+# outputs leave on the inner edges.
+foreach number {0 1 2 3 4 5 6 7} {
+  set y1 [expr {[dict get $lane_y $number] + $pin_corner_space}]
+  set y2 [expr {[dict get $lane_y $number] + $lane_height - $pin_corner_space}]
+  set first_chain [expr {16 + 8 * $number}]
+  set outer [concat [ports_matching sin${number}_*] \
+               [bus_ports scan_in $first_chain [expr {$first_chain + 7}]] \
+               [bus_ports scan_out $first_chain [expr {$first_chain + 7}]]]
+  if {$number < 4} {
+    place_ports_along $outer $side_pin_layer west 0 $y1 0 $y2
+    place_ports_along [ports_matching sout${number}_*] $side_pin_layer east $quadrant_x $y1 $quadrant_x $y2
+  } else {
+    place_ports_along $outer $side_pin_layer east $die_x $y1 $die_x $y2
+  }
+}
+
+# The clk_dsp root is the inner corner; the outputs of lanes 4 to 7 follow
+# over the south-east spine, since lane 7 reaches the core edge.
+set corner_x [expr {$quadrant_x + $margin_x}]
+set outputs_x [expr {$corner_x + $clock_pin_span}]
+place_ports_along {clk_dsp rst_dsp_n} $end_pin_layer north $corner_x $quadrant_y $outputs_x $quadrant_y
+set slice [expr {($east_x - $macro_halo_x - $outputs_x) / 4}]
+foreach number {4 5 6 7} {
+  set x1 [expr {$outputs_x + ($number - 4) * $slice}]
+  place_ports_along [ports_matching sout${number}_*] $end_pin_layer north $x1 $quadrant_y [expr {$x1 + $slice}] $quadrant_y
+}
+
+# Telemetry, ring and SYSREF enter at the north end of the west spine.
+set spine_west [expr {$west_x + $lane_width + $macro_halo_x}]
+place_ports_along [ports_matching {sysref tlm_* clk_tlm rst_tlm_n ring_* clk_ring rst_ring_n}] \
+  $end_pin_layer north $spine_west $die_y [expr {$quadrant_x - $margin_x}] $die_y
+
+# The top's own chains and the test controls enter on the west edge beside
+# the logic band, since the banks fill the rest of the corner quadrant's
+# outer edges.
+set band_y [expr {[lindex $bank_rows_y 1] + $bank_height + $macro_halo_y}]
+place_ports_along [concat {clk_scan scan_mode scan_en} [bus_ports scan_in 0 15] [bus_ports scan_out 0 15]] \
+  $side_pin_layer west 0 [expr {$band_y + $pin_corner_space}] 0 [expr {$quadrant_y - $pin_corner_space}]
+
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "no pin rule places [llength $unplaced] ports, such as [lindex $unplaced 0]"
+}
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+swap_scan_flops $scan_exclude $build_dir/reports/scan_swap.txt
+
+report_stage
+stage_save

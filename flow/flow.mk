@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# flow.mk : layout stages, pictures and floorplan check of both levels
+# ----------------------------------------------------------------------------
+
+LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
+PICTURE_TOOL   ?= openroad
+PYTHON         ?= python3
+
+.PHONY: layout layout-lane layout-top pictures check-floorplan
+
+layout: layout-lane layout-top
+layout-lane: $(BUILD)/dpd_lane/place.odb
+layout-top: $(BUILD)/dpd_top/place.odb
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+# $(call layout_stage,LEVEL,STAGE,INPUTS)
+define layout_stage
+$(BUILD)/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(LAYOUT_LIBRARY) $(3)
+	@mkdir -p $(BUILD)/$(1)
+	@echo "layout $(1): $(2)"
+	@$(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/$(2).log; exit 1; }
+	@grep -hE '^(stage .* saved|utilization|worst setup|scan:|outline|Total  )' $(BUILD)/$(1)/$(2).log
+endef
+
+include flow/dpd_lane/stages.mk
+include flow/dpd_top/stages.mk
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+PICTURES       := $(BUILD)/pictures/dpd_lane.place.png $(BUILD)/pictures/dpd_top.place.png
+
+pictures: $(PICTURES)
+
+$(BUILD)/pictures/%.place.png: $(BUILD)/%/place.odb flow/lib/picture.tcl
+	@mkdir -p $(BUILD)/pictures
+	@LAYOUT_DEF=$(BUILD)/$*/place.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit -no_splash flow/lib/picture.tcl > $(BUILD)/pictures/$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/pictures/$*.log; exit 1; }
+	@echo "picture $@"
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+
+# Both levels are checked, and bad inputs made from each placed DEF must fail
+# for their own reasons.
+check-floorplan: $(BUILD)/dpd_lane/place.odb $(BUILD)/dpd_top/place.odb
+	@failed=0; \
+	for level in dpd_lane dpd_top; do \
+	  $(PYTHON) scripts/check_floorplan.py $$level $(BUILD)/$$level/place.def || failed=1; \
+	  $(PYTHON) scripts/check_floorplan.py $$level $(BUILD)/$$level/place.def \
+	    --bad-inputs $(BUILD)/$$level/bad_inputs || failed=1; \
+	done; \
+	exit $$failed
+
+# ============================================================================
+# Hooks of the top Makefile
+# ============================================================================
+
+EARLY_DEF_dpd_lane   := $(BUILD)/dpd_lane/place.def
+EARLY_DEF_dpd_top    := $(BUILD)/dpd_top/place.def
+FLOW_NETLIST_dpd_lane := $(BUILD)/dpd_lane/place.v
+FLOW_NETLIST_dpd_top  := $(BUILD)/dpd_top/place.v
+FLOORPLAN_CHECK      := check-floorplan
