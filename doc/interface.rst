@@ -171,7 +171,10 @@ restarts it with the new beam, and a refusal in the cycle of a fetch start
 holds the start back. A search ends early when it comes back to the last
 entry fetched, with the same result as the full 32. Disabling a lane stops
 its search and restarts it from entry 0; a fetch already started
-completes.
+completes. Disabling a lane also clears both halves. Slots accepted before
+``kctl_enable`` falls leave unchanged. The slot that may still be accepted
+in the cycle after it falls, and every slot until the first accepted tag
+after the lane is enabled again, leave valid with zero data.
 
 A missing tag therefore costs one dwell, and a repeated tag of the current
 beam costs none. A stray tag of another beam costs its own dwell and the

@@ -50,7 +50,7 @@ x (I, Q)           p                 Index
 (0, 0)             0                 0
 (4096, 0)          16,777,216        1
 (16384, 0)         268,435,456       16
-(23170, 23170)     1,073,696,200     63
+(23170, 23170)     1,073,697,800     63
 (32767, 0)         1,073,676,289     63
 (23169, 0)         536,802,561       31
 (-32768, -32768)   2,147,483,648     63

@@ -68,3 +68,6 @@ EARLY_DEF_dpd_top    := $(BUILD)/dpd_top/place.def
 FLOW_NETLIST_dpd_lane := $(BUILD)/dpd_lane/place.v
 FLOW_NETLIST_dpd_top  := $(BUILD)/dpd_top/place.v
 FLOORPLAN_CHECK      := check-floorplan
+FLOW_CI_TARGETS      := layout
+FLOW_SIGNOFF_TARGETS_dpd_lane := layout-lane
+FLOW_SIGNOFF_TARGETS_dpd_top  := layout-top

@@ -408,7 +408,7 @@ def check_bank_pairs(design, sizes, report):
     report.check(facing, "kernel banks in mirrored pairs, pin edges facing the channel between them")
 
 
-PASS_MASTERS = ("BUF", "INV", "HB", "DLL")
+PASS_MASTERS = ("BUF", "INV", "CKINV", "HB", "DLL")
 
 
 def trace_chains(design, pins_of, targets, report):

@@ -168,7 +168,9 @@ proc stitch_scan_chains {chain_count in_pattern out_pattern enable_port column_w
     error "no scan flops to stitch"
   }
 
-  # domains, each in serpentine order, largest first
+  # Domains go smallest first, each in serpentine order, so that every chain
+  # ends in the main domain and no scan output is launched by an
+  # asynchronous clock in the functional mode.
   set domains [dict create]
   foreach inst $flops {
     dict lappend domains [clock_root $inst] $inst
@@ -179,7 +181,7 @@ proc stitch_scan_chains {chain_count in_pattern out_pattern enable_port column_w
   }
   set order {}
   set domain_of [dict create]
-  foreach entry [lsort -integer -decreasing -index 1 [lsort -index 0 $sizes]] {
+  foreach entry [lsort -integer -increasing -index 1 [lsort -index 0 $sizes]] {
     set root [lindex $entry 0]
     foreach inst [serpentine_order [dict get $domains $root] $column_width] {
       lappend order $inst
