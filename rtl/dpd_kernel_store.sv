@@ -324,18 +324,23 @@ module dpd_kernel_store
   // ==========================================================================
   // Fetch rotate
   // ==========================================================================
-  // Each streamer and tap field has its own copy of the bank select, so no
-  // select bit drives more than one 28-bit field of one lane. The copies
-  // equal the read slot plus 2L, one cycle after slot_d2.
-  logic [3:0] bank_select_q [LANES][TAPS];
+  // Four 2:1 stages rotate the bank outputs by the slot of their read, so
+  // streamer L finds its word at position 2L. Only even positions are kept
+  // after the first stage. Each stage, streamer and tap field has its own
+  // copy of the slot bit, taken one cycle after slot_d2, so no select drives
+  // more than one 28-bit field.
+  logic                  rotate_select_q [4][LANES][TAPS];
+  logic [GAIN_BITS-1:0]  rotate_stage    [1:4][LANES][TAPS];
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int tap = 0; tap < TAPS; tap++) begin
-        if (reset) begin
-          bank_select_q[lane][tap] <= 4'(2 * lane);
-        end else begin
-          bank_select_q[lane][tap] <= slot_d2 + 4'(2 * lane);
+    for (int level = 0; level < 4; level++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+          if (reset) begin
+            rotate_select_q[level][lane][tap] <= 1'b0;
+          end else begin
+            rotate_select_q[level][lane][tap] <= slot_d2[level];
+          end
         end
       end
     end
@@ -344,7 +349,27 @@ module dpd_kernel_store
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       for (int tap = 0; tap < TAPS; tap++) begin
-        stream_data[lane][GAIN_BITS*tap +: GAIN_BITS] = bank_data_q[bank_select_q[lane][tap]][GAIN_BITS*tap +: GAIN_BITS];
+        if (rotate_select_q[0][lane][tap]) begin
+          rotate_stage[1][lane][tap] = bank_data_q[(2*lane + 1) % BANKS][GAIN_BITS*tap +: GAIN_BITS];
+        end else begin
+          rotate_stage[1][lane][tap] = bank_data_q[2*lane][GAIN_BITS*tap +: GAIN_BITS];
+        end
+      end
+    end
+    for (int level = 1; level < 4; level++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int tap = 0; tap < TAPS; tap++) begin
+          if (rotate_select_q[level][lane][tap]) begin
+            rotate_stage[level+1][lane][tap] = rotate_stage[level][(lane + (1 << (level - 1))) % LANES][tap];
+          end else begin
+            rotate_stage[level+1][lane][tap] = rotate_stage[level][lane][tap];
+          end
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        stream_data[lane][GAIN_BITS*tap +: GAIN_BITS] = rotate_stage[4][lane][tap];
       end
     end
   end
