@@ -174,7 +174,10 @@ its search and restarts it from entry 0; a fetch already started
 completes. Disabling a lane also clears both halves. Slots accepted before
 ``kctl_enable`` falls leave unchanged. The slot that may still be accepted
 in the cycle after it falls, and every slot until the first accepted tag
-after the lane is enabled again, leave valid with zero data.
+after the lane is enabled again, leave valid with zero data. A fetch that
+runs across the disable completes but leaves ``kst_ready`` clear, and the
+lane no longer counts it as running once it is enabled again; the
+sequencer's own wait for an idle streamer covers it.
 
 A missing tag therefore costs one dwell, and a repeated tag of the current
 beam costs none. A stray tag of another beam costs its own dwell and the

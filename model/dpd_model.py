@@ -176,6 +176,12 @@ class LaneModel:
     def free(self):
         return not self.fetch_running and not self.ready and not self.blending
 
+    def disable_lane(self):
+        self.half_valid = [False, False]
+        self.ready = False
+        if self.fetch_running:
+            self.fetch_refused = True
+
     def start_fetch(self, beam, step):
         self.fetch_running = True
         self.fetch_refused = False

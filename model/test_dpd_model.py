@@ -213,6 +213,42 @@ class Lane(unittest.TestCase):
         lane.push_slot(True, 0, True, 3)
         self.assertTrue(lane.last_tag.refused)
 
+    def test_disable(self):
+        lane = self.lane_with(unity_set())
+        lane.push_slot(True, dm.sample_word(9, 9), True, 1)
+        lane.load_idle(unity_set(((0, 4096),)), 3, 4)
+        lane.disable_lane()
+        self.assertFalse(lane.ready)
+        self.assertTrue(lane.free())
+        self.assertEqual(lane.push_slot(True, dm.sample_word(9, 9)), (True, 0))
+        lane.push_slot(True, dm.sample_word(9, 9), True, 3)
+        self.assertTrue(lane.last_tag.refused)
+        lane.load_idle(unity_set(((0, 4096),)), 3, 4)
+        self.assertEqual(lane.push_slot(True, dm.sample_word(9, 0), True, 3),
+                         (True, dm.sample_word(0, 9)))
+        self.assertEqual(lane.blend_done_count, 2)
+
+    def test_fetch_across_disable(self):
+        lane = self.lane_with(unity_set())
+        lane.push_slot(True, 0, True, 1)
+        gains = unity_set(((-4096, 0),))
+        lane.start_fetch(2, 9)
+        for entry in range(30):
+            lane.write_beat(entry, fetch_beat_data(gains, entry))
+        lane.disable_lane()
+        for entry in range(30, 64):
+            lane.write_beat(entry, fetch_beat_data(gains, entry))
+        self.assertFalse(lane.ready)
+        self.assertTrue(lane.free())
+        self.assertEqual(lane.push_slot(True, dm.sample_word(7, 0), True, 2), (True, 0))
+        self.assertTrue(lane.last_tag.refused)
+        lane.start_fetch(2, 9)
+        for entry in range(64):
+            lane.write_beat(entry, fetch_beat_data(gains, entry))
+        self.assertTrue(lane.ready)
+        self.assertEqual(lane.push_slot(True, dm.sample_word(7, 0), True, 2),
+                         (True, dm.sample_word(-7, 0)))
+
     def test_reset(self):
         lane = self.lane_with(unity_set())
         lane.push_slot(True, dm.sample_word(9, 9), True, 1)

@@ -109,6 +109,7 @@ module dpd_lane_tb;
 
   real    period_ns  = 0.7092;
   longint edge_index = 0;
+  bit     dsp_running = 1;
 
   // Edges are placed on absolute times, so the mean period stays exact at a
   // 1 ps time precision.
@@ -119,7 +120,7 @@ module dpd_lane_tb;
       edge_index++;
       clk_dsp = 1;
       #((edge_index + 0.5) * period_ns - $realtime);
-      clk_dsp = 0;
+      clk_dsp = !dsp_running;
     end
   end
 
@@ -145,6 +146,7 @@ module dpd_lane_tb;
   longint     first_transfer    = -1;
   longint     last_transfer     = -1;
   longint     enable_edge       = -1;
+  bit         enable_sampled    = 1;
   bit         transferred       = 0;
 
   // status stability
@@ -454,6 +456,10 @@ module dpd_lane_tb;
     if (kctl_rearm) phase.rearm(edge_now);
     void'(phase.sample(edge_now, sysref));
 
+    // lane disable
+    if (!kctl_enable && enable_sampled) lane.disable_lane();
+    enable_sampled = kctl_enable;
+
     // slot
     result = lane.push_slot(transfer, sin_tdata, sin_tuser[3], sin_tuser[2:0]);
     link.record(edge_now, result);
@@ -518,6 +524,8 @@ module dpd_lane_tb;
     settling = (edge_now >= reset_start && edge_now < reset_start + RESET_LATENCY);
     if (reset_edge == edge_now && !settling && (rose || sout_clk !== 1'b0))
       fail("sout_clk not held low in reset");
+    if (rst_dsp_n && release_edge >= 0 && $isunknown(sout_clk))
+      fail("unknown value on sout_clk");
 
     // words
     if (rose && release_edge >= 0 && !settling) begin
@@ -620,6 +628,88 @@ module dpd_lane_tb;
     traffic_until_ready(gap_percent, at_least);
     send(random_sample(), 1, beam);
     expect_tag(1, "switch tag");
+  endtask
+
+  // ==========================================================================
+  // Shift mode
+  // ==========================================================================
+
+  task automatic scan_cycles(int count);
+    repeat (count) @(negedge clk_scan);
+  endtask
+
+  // clk_dsp is held high, so the lane locks and switches only if every
+  // domain of the lane runs on clk_scan alone. A multiplexer that let clk_dsp
+  // through in either polarity leaves the lane without edges. The lane is
+  // left in reset in the functional mode.
+  task automatic shift_mode_check();
+    logic [FETCH_BITS-1:0] unity;
+    int                    limit;
+    int                    accepted;
+    int                    blends;
+
+    dsp_running = 0;
+    scan_mode   = 1;
+    judging     = 0;
+    unity       = '0;
+    unity[27:0] = gain_word(4096, 0);
+
+    // reset and SYSREF phase on clk_scan
+    rst_dsp_n = 0;
+    scan_cycles(RESET_EDGES + 2);
+    rst_dsp_n = 1;
+    scan_cycles(4);
+    if (sin_tready !== 1'b0 || kst_locked !== 1'b0) fail("lane ready before its SYSREF phase in shift mode");
+    sysref = 1;
+    scan_cycles(2);
+    sysref = 0;
+    limit = 0;
+    while (!(kst_locked === 1'b1 && sin_tready === 1'b1) && limit < 40) begin
+      scan_cycles(1);
+      limit++;
+    end
+    if (limit == 40) fail("no SYSREF phase taken in shift mode");
+
+    // one fetch
+    if (kst_free !== 1'b1) fail("kst_free low after the phase in shift mode");
+    kctl_load = 1;
+    kctl_beam = 3'd5;
+    kctl_step = 6'd0;
+    scan_cycles(1);
+    kctl_load = 0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      fch_valid = 1;
+      fch_entry = 6'(entry);
+      fch_data  = unity;
+      scan_cycles(1);
+    end
+    fch_valid = 0;
+    scan_cycles(READY_GUARD);
+    if (kst_ready !== 1'b1) fail("kst_ready low after a fetch in shift mode");
+
+    // accepted tag
+    sin_tvalid = 1;
+    sin_tdata  = pack_sample(1000, -2000);
+    sin_tuser  = {1'b1, 3'd5};
+    scan_cycles(1);
+    sin_tvalid = 0;
+    sin_tuser  = '0;
+    accepted   = 0;
+    blends     = 0;
+    repeat (READY_GUARD) begin
+      if (kst_accepted === 1'b1) accepted++;
+      if (kst_blend_done === 1'b1) blends++;
+      scan_cycles(1);
+    end
+    if (accepted != 1 || blends != 1 || kst_ready !== 1'b0)
+      fail($sformatf("shift-mode tag: %0d accepted, %0d blends, kst_ready %b", accepted, blends, kst_ready));
+
+    // back to the functional mode
+    rst_dsp_n   = 0;
+    scan_mode   = 0;
+    dsp_running = 1;
+    cycle();
+    judging     = 1;
   endtask
 
   // ==========================================================================
@@ -778,6 +868,8 @@ module dpd_lane_tb;
     longint rearm;
     longint first;
 
+    shift_mode_check();
+
     // samples offered from reset release are held off until the phase
     idle_slots(2);
     reset_lane(RESET_EDGES);
@@ -839,15 +931,51 @@ module dpd_lane_tb;
     switch_to(3'd7, 6'd0, GAINS_FULL);
     traffic(40);
 
-    // lane disable
+    // lane disable with the idle half ready and a sample offered throughout
+    request_fetch(3'd3, 6'd6, GAINS_FULL);
+    traffic_until_ready();
+    kctl_enable = 0;
+    enable_edge = edge_index + 1;
+    sin_tvalid  = 1;
+    sin_tdata   = random_sample();
+    sin_tuser   = 4'd0;
+    repeat (30) cycle();
+    kctl_enable = 1;
+    enable_edge = edge_index + 1;
+    traffic(40);
+    switch_to(3'd3, 6'd6, GAINS_FULL);
+    traffic(40);
+
+    // disable from an empty slot, with a tag offered when it ends
     kctl_enable = 0;
     enable_edge = edge_index + 1;
     idle_slots(1);
     sin_tvalid = 1;
+    sin_tuser  = 4'd0;
     repeat (30) cycle();
     kctl_enable = 1;
     enable_edge = edge_index + 1;
-    traffic(60);
+    send(random_sample(), 1, 3'd3);
+    expect_tag(0, "tag after a disable");
+    traffic(20);
+    switch_to(3'd4, 6'd2, GAINS_NEAR_ONE);
+    traffic(40);
+
+    // disable in the middle of a fetch, which completes not ready
+    request_fetch(3'd6, 6'd3, GAINS_FULL);
+    while (!(lane.fetch_running && lane.beats >= 20)) traffic(1);
+    kctl_enable = 0;
+    enable_edge = edge_index + 1;
+    sin_tvalid  = 1;
+    sin_tuser   = 4'd0;
+    while (lane.fetch_running) cycle();
+    repeat (STABLE_EDGES + READY_GUARD) cycle();
+    kctl_enable = 1;
+    enable_edge = edge_index + 1;
+    traffic(20);
+    send(random_sample(), 1, 3'd6);
+    expect_tag(0, "tag of a fetch spoilt by a disable");
+    traffic(20);
     finish_run();
   endtask
 

@@ -192,6 +192,7 @@ package dpd_ref_pkg;
   //   load_idle     a whole fetch at once, for benches without a fetch bus
   //   push_slot     once per edge, empty slots included; decides the tag itself
   //   reset         at each edge that samples rst_dsp_n low
+  //   disable_lane  at the first edge that samples kctl_enable low
   class lane_model;
 
     // kernel halves
@@ -273,6 +274,15 @@ package dpd_ref_pkg;
     // kst_free
     function bit free();
       return !fetch_running && !ready && !blending;
+    endfunction
+
+    // A fetch that runs across the disable completes but leaves the idle
+    // half not ready, because the sequencer restarts from entry 0.
+    function void disable_lane();
+      half_valid[0] = 0;
+      half_valid[1] = 0;
+      ready         = 0;
+      if (fetch_running) fetch_refused = 1;
     endfunction
 
     function bit live_valid();
