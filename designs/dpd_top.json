@@ -90,7 +90,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=switching"
+      "+test=switching",
+      "+test=update",
+      "+test=ring",
+      "+test=sysref",
+      "+test=reset_dsp",
+      "+test=reset_tlm",
+      "+test=reset_ring",
+      "+test=sweep_tlm",
+      "+test=sweep_ring"
     ]
   },
   "spec": "doc/specification.rst",
