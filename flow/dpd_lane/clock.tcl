@@ -39,6 +39,7 @@ foreach inst [list $divider $link_inverter [$block findInst $link_clock_mux] [$b
 }
 detailed_placement
 
+
 # ============================================================================
 # Trees
 # ============================================================================
@@ -46,9 +47,13 @@ detailed_placement
 set divider_clock [detach_clock_pins [list [iterm_named $divider CLK]]]
 set ram_clocks    [detach_clock_pins [macro_clock_pins $gain_ram_master $ram_clock_pins]]
 
-# The port net carries one load, the root mux beside the pin.
-set_cts_config -skip_nets [[[$block findBTerm $clock_port] getNet] getName]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones
+# The port net carries one load, the root mux beside the pin. clk_link gets
+# one level of buffers in place of a tree, since it starts behind the
+# divider and has to reach its leaves as early as it can.
+set link_root_net [output_net_of $link_clock_mux Y]
+set_cts_config -skip_nets [list [[[$block findBTerm $clock_port] getNet] getName] [$link_root_net getName]]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer
+buffer_loads_in_columns [$link_root_net getName] $link_tree_buffer $link_tree_width link_clock_leaf
 
 set root_net [output_net_of $dsp_clock_mux Y]
 [lindex $divider_clock 0] connect $root_net
@@ -88,6 +93,17 @@ read_mode shift $shift_sdc_file
 estimate_parasitics -placement
 set hold_report $build_dir/reports/clock.hold
 file delete $hold_report
+foreach cause $hold_causes {
+  hold_pass $cause $hold_margin {func shift} $hold_report
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay cells on shared nets can break slew limits. The nets are repaired,
+# and the passes run once more for the ends that this reopened.
+repair_design
+detailed_placement
+estimate_parasitics -placement
 foreach cause $hold_causes {
   hold_pass $cause $hold_margin {func shift} $hold_report
   detailed_placement

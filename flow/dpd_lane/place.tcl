@@ -10,6 +10,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # ============================================================================
+# Room along the west pins
+# ============================================================================
+
+# The global placer keeps the strip sparse; the blockage goes before the
+# cells are legalized, since the row ends' taps stand under it.
+set core    [[ord::get_db_block] getCoreArea]
+set ram_top [expr {[[[lindex [instances_of_master $gain_ram_master] 0] getBBox] yMax] + [dbu $macro_halo_y]}]
+set west_strip [odb::dbBlockage_create [ord::get_db_block] [$core xMin] $ram_top \
+  [expr {[$core xMin] + [dbu $west_strip_width]}] [$core yMax]]
+$west_strip setMaxDensity $west_strip_density
+
+# ============================================================================
 # First placement and scan chains
 # ============================================================================
 
@@ -24,7 +36,6 @@ buffer_scan_enable $scan_enable_port $scan_enable_buffer $scan_enable_fanout $sc
 
 # Every switching port meets a buffer alone. The functional constraints hold
 # clk_scan at 0, so its buffer is inserted by hand.
-set_opt_config -keep_port_buffers 1
 buffer_ports
 insert_buffer -net $scan_clock_port -buffer_cell $scan_clock_buffer \
   -buffer_name ${scan_clock_port}_buffer -net_name ${scan_clock_port}_buffered
@@ -34,6 +45,7 @@ insert_buffer -net $scan_clock_port -buffer_cell $scan_clock_buffer \
 # ============================================================================
 
 global_placement -timing_driven -density $place_density
+odb::dbBlockage_destroy $west_strip
 estimate_parasitics -placement
 repair_design
 detailed_placement

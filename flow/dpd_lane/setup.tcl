@@ -4,7 +4,7 @@
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set repo_dir [file dirname $flow_dir]
-foreach library {views stage floorplan pdn scenes clock hold} {
+foreach library {views stage floorplan pdn scenes clock hold route finish} {
   source $flow_dir/lib/$library.tcl
 }
 source $flow_dir/scan/swap.tcl
@@ -69,6 +69,11 @@ set m6_strap_offset  1.50
 # ============================================================================
 
 set signal_layers    M2-M6
+
+# The strip along the west pins keeps room for the delay cells of the port
+# and scan-input hold windows.
+set west_strip_width   8.0
+set west_strip_density 40
 set clock_layers     M4-M6
 set place_density    0.72
 
@@ -81,6 +86,9 @@ set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set dsp_clock_mux     u_dsp_clock_mux.u_cell
 set link_clock_mux    u_link_clock_mux.u_cell
+set link_tree_buffer  BUFx12f_ASAP7_75t_SL
+set link_tree_width   3
+set delay_buffer_fanout 8
 set divider_pattern   u_divider.*
 set clock_makers      {u_divider.*}
 set ram_clock_pins    {wclk rclk}
@@ -99,10 +107,22 @@ set port_setup_margin 40
 set hold_margin       10
 set hold_cells_barred {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 set hold_cells_freed  {HB*xp67_ASAP7_75t_L}
-set hold_mend_cells   {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
-                       HB4xp67_ASAP7_75t_L}
+set hold_branch_buffer BUFx2_ASAP7_75t_L
 set hold_causes       {crossing port macro shift tree}
 set scan_modes        {shift}
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+
+# Each threshold flavor needs fill of its own implant.
+set fill_cells        {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
+set extraction_rules  $kit_dir/rcx_patterns.rules
 
 # ============================================================================
 # Scan
@@ -120,9 +140,10 @@ set scan_clock_port    clk_scan
 set scan_clock_buffer  BUFx4_ASAP7_75t_R
 
 # ============================================================================
-# Abstract
+# Abstract and views
 # ============================================================================
 
-set abstract_source  place
+set abstract_source  final
+set views_sdc_file   [setting_from_env LAYOUT_VIEWS_SDC $repo_dir/constraints/dpd_lane.views.sdc]
 set abstract_dir     $build_dir
 set abstract_layers  {M1 M2 M3 M4 M5 M6}

@@ -15,11 +15,13 @@ if {$timing_corner eq ""} {
 }
 stage_begin views_$corner_name
 
-# The view is read with a driver at every port of the top, so the lane's
-# own driving cells stay out of its arcs.
-set ::writing_views 1
+# The view's constraints hold both modes' clocks and no port drivers, since
+# the top adds its own and a driver would count into every arc. The clocks
+# run through the built tree.
+set sdc_file $views_sdc_file
 stage_load $abstract_source
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/$abstract_source.spef
 
 file mkdir $abstract_dir
 write_timing_model -library_name ${design_name}_$corner_name $abstract_dir/${design_name}_$corner_name.lib

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock.tcl : dpd_top clock trees, setup repair and hold passes
+# clock.tcl : dpd_top clock trees and setup repair behind them
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -99,21 +99,6 @@ repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 remove_unnamed_hold_buffers
 detailed_placement
-
-# ============================================================================
-# Hold passes
-# ============================================================================
-
-estimate_parasitics -placement
-set hold_report $build_dir/reports/clock.hold
-file delete $hold_report
-foreach cause $hold_causes {
-  hold_pass $cause $hold_margin {func shift} $hold_report
-  detailed_placement
-  estimate_parasitics -placement
-}
-report_hold_left {func shift} $hold_report
-check_placement
 
 # ============================================================================
 # Reports

@@ -77,7 +77,9 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-repair_timing -setup -skip_pin_swap
+# Global routing costs the long store and spine paths tens of picoseconds,
+# so placement repair keeps that much in hand.
+repair_timing -setup -skip_pin_swap -setup_margin $place_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement

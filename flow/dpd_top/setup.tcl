@@ -66,7 +66,7 @@ set min_row_piece    14.0
 set bank_channel     6.48
 set bank_row_gap     4.32
 set logic_band       27.0
-set read_band        8.64
+set read_band        12.96
 set sequencer_row    16.2
 set fetch_register_depth  10.8
 set fetch_register_margin 2.0
@@ -106,6 +106,15 @@ set m8_m9_cut_pitch  0.114
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set place_density    0.62
+set place_setup_margin 40
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route_adjustment   0.10
+set fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                        DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 
 # ============================================================================
 # Scan
@@ -137,11 +146,11 @@ set scan_clock_port   clk_scan
 # Hold
 # ============================================================================
 
-set setup_margin      15
+set setup_margin      30
 set hold_margin       10
 set hold_cells_barred {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 set hold_cells_freed  {HB*xp67_ASAP7_75t_L}
 set hold_mend_cells   {HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L
                        HB4xp67_ASAP7_75t_L}
-set hold_causes       {crossing port macro shift tree}
+set hold_causes       {crossing port macro shift scan_data tree}
 set scan_modes        {shift}

@@ -79,7 +79,7 @@ proc leaf_buffers {root_net} {
   return $leaves
 }
 
-proc iterm_location {iterm} {
+proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     lassign [[$iterm getInst] getLocation] x y
@@ -103,7 +103,8 @@ proc nearest_instance {x y instances} {
 
 # Each macro's clock pins get a buffer of their own beside the nearest leaf
 # buffer, fed from the same net, so the macro is clocked with the registers
-# around it and adds no load to their leaf.
+# around it and adds no load to their leaf. The buffer stands at the leaf,
+# not at the macro pin, whose row ends short of the supply straps.
 proc hang_on_leaves {iterms root_net prefix} {
   set block  [ord::get_db_block]
   set leaves [leaf_buffers $root_net]
@@ -116,7 +117,7 @@ proc hang_on_leaves {iterms root_net prefix} {
   }
   set index 0
   dict for {inst_name pins} $groups {
-    lassign [iterm_location [lindex $pins 0]] x y
+    lassign [pin_location [lindex $pins 0]] x y
     set leaf   [nearest_instance $x $y $leaves]
     set source [[iterm_named $leaf A] getNet]
     set name   ${prefix}_$index
@@ -128,10 +129,34 @@ proc hang_on_leaves {iterms root_net prefix} {
     foreach iterm $pins {
       $iterm connect $net
     }
-    $buffer setLocation $x $y
+    lassign [$leaf getLocation] leaf_x leaf_y
+    $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s hung on a twin of %s" $inst_name [$leaf getName]]
     incr index
+  }
+}
+
+# A short tree of one level: the loads of a net, in order along x, are
+# shared out among a few buffers that the net drives.
+proc buffer_loads_in_columns {net_name cell count prefix} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set keyed {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    lappend keyed [list $x "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+  set size [expr {int(ceil([llength $ordered] / double($count)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set pins [lrange $ordered [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    if {[llength $pins] > 0} {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+        -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    }
   }
 }
 
@@ -240,20 +265,29 @@ proc match_transfer {launch_clock capture_clock delay_cells prefix scenes} {
     error "$capture_clock leaves lie ahead of the launching $launch_clock leaves"
   }
 
-  set groups [dict create]
+  set by_net [dict create]
   foreach pin $launch_pins {
     set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-    dict lappend groups [[$iterm getNet] getName] [get_full_name $pin]
+    dict lappend by_net [[$iterm getNet] getName] [get_full_name $pin]
+  }
+
+  # A delay buffer drives a few leaves only, so that their clock edges stay
+  # sharp.
+  global delay_buffer_fanout
+  set groups [dict create]
+  dict for {net pins} $by_net {
+    for {set first 0} {$first < [llength $pins]} {incr first $delay_buffer_fanout} {
+      dict set groups $net.$first [lrange $pins $first [expr {$first + $delay_buffer_fanout - 1}]]
+    }
   }
 
   set best_cell ""
   set best_worst [worst_offset $offsets]
   foreach cell $delay_cells {
-    begin_trial
-    delay_pin_groups $groups $cell $prefix
+    set added [delay_pin_groups $groups $cell $prefix]
     estimate_parasitics -placement
     set trial [transfer_offsets $launch_clock $launch_pins $capture_clock $scenes]
-    end_trial -undo
+    remove_buffers [get_cells $added]
     puts [format "clock: with %s, %s" $cell [format_offsets $trial]]
     if {[worst_offset $trial] < $best_worst} {
       set best_cell  $cell
@@ -272,11 +306,14 @@ proc match_transfer {launch_clock capture_clock delay_cells prefix scenes} {
 
 proc delay_pin_groups {groups cell prefix} {
   set index 0
+  set added {}
   dict for {net pins} $groups {
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
-      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index]
+    lappend added [$buffer getName]
     incr index
   }
+  return $added
 }
 
 proc format_offsets {offsets} {

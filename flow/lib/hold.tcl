@@ -119,7 +119,9 @@ proc hold_pass {cause margin modes report} {
       repair_timing -hold -hold_margin 0.0 -skip_pin_swap
     }
     if {[ends_of_cause $cause 0.0 $modes] > 0} {
-      mend_hold_ends $cause $modes
+      split_shared_branches $cause $modes
+      estimate_parasitics -placement
+      repair_timing -hold -hold_margin 0.0 -skip_pin_swap
     }
     unset_dont_use [get_lib_cells $hold_cells_barred]
     set_dont_use [get_lib_cells $hold_cells_freed]
@@ -127,11 +129,15 @@ proc hold_pass {cause margin modes report} {
 
   set count 0
   set area  0.0
+  if {![info exists ::hold_index($cause)]} {
+    set ::hold_index($cause) 0
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
       continue
     }
-    $inst rename hold_${cause}_$count
+    $inst rename hold_${cause}_$::hold_index($cause)
+    incr ::hold_index($cause)
     set area [expr {$area + [instance_area $inst]}]
     incr count
   }
@@ -148,48 +154,39 @@ proc hold_pass {cause margin modes report} {
   puts [format "hold: pass %s, %d ends down to %.1f ps, %d buffers of %.2f um2" $cause $mine $worst $count $area]
 }
 
-# Repair leaves ends whose only room lies on one branch of a shared net. A
-# delay cell goes in front of the input pin nearest the end that has the
-# setup slack for it, the smallest cell that clears the end. The new cell's
-# wires are left out of the trial, since it stands beside the pin.
-proc mend_hold_ends {cause modes} {
-  global hold_mend_cells
-  set index 0
-  set left 0
+# Repair cannot pad a path whose only setup slack lies behind a net that it
+# shares with tighter paths. Each end still below zero gets a buffer of its
+# own in front of the pin nearest to it that sits on such a net and has the
+# slack, so that the next round can pad that branch alone.
+proc split_shared_branches {cause modes} {
+  global hold_branch_buffer
+  set split 0
   foreach mode $modes {
     set scenes [mode_scenes $mode]
     foreach end [hold_ends $mode 0.0] {
-      lassign $end name slack end_cause
-      if {$end_cause ne $cause} {
+      if {[lindex $end 2] ne $cause} {
         continue
       }
-      set end_pin [hold_end_pins [list $end]]
-      set path_end [lindex [find_timing_paths -path_delay min -to $end_pin -scenes $scenes] 0]
-      set mended 0
+      set path_end [lindex [find_timing_paths -path_delay min -to [hold_end_pins [list $end]] -scenes $scenes] 0]
       foreach point [lreverse [get_property $path_end points]] {
         set pin [get_property $point pin]
-        if {$mended || [$pin is_top_level_port] || [get_property $pin direction] ne "input"
-            || [get_property $pin slack_max] <= 0} {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
           continue
         }
-        foreach cell $hold_mend_cells {
-          set name hold_${cause}_mend_$index
-          set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net]
-          if {[get_property $end_pin slack_min] >= 0 && [get_property $pin slack_max] >= 0} {
-            set mended 1
-            incr index
-            break
-          }
-          remove_buffers [get_cells [$buffer getName]]
+        set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL" || [llength [[$iterm getNet] getITerms]] <= 2} {
+          continue
         }
-      }
-      if {!$mended} {
-        incr left
+        if {[get_property $pin slack_max] > -2 * [lindex $end 1]} {
+          insert_buffer -buffer_cell $hold_branch_buffer -load_pins $pin \
+            -buffer_name hold_branch_$split -net_name hold_branch_net_$split
+          incr split
+        }
+        break
       }
     }
   }
-  estimate_parasitics -placement
-  puts "hold: $index $cause ends mended by hand, $left left"
+  puts "hold: $split shared branches split for $cause ends"
 }
 
 proc ends_of_cause {cause margin modes} {

@@ -1,0 +1,13 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN hold_heavy ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+COMPONENTS 4 ;
+    - u_logic_0 NAND2x1_ASAP7_75t_R + PLACED ( 0 0 ) N ;
+    - u_logic_1 NOR2x1_ASAP7_75t_L + PLACED ( 1000 0 ) N ;
+    - hold_port_0 HB4xp67_ASAP7_75t_L + PLACED ( 2000 0 ) N ;
+    - hold_macro_0 BUFx2_ASAP7_75t_L + PLACED ( 3000 0 ) N ;
+END COMPONENTS
+END DESIGN
