@@ -320,6 +320,14 @@ A reset of one domain alone has these effects in the others:
   reset and for 8 cycles after; an access that had reached the clk_dsp side
   completes there, and its answer is dropped.
 
+A pulse of ``rst_tlm_n`` or ``rst_ring_n`` while its own clock is stopped
+is shorter than its minimum length and is not seen by that side;
+``tlm_tready`` is low during it and returns at its release. A ring write
+is posted: command bit 7 means that it was launched, and a write launched
+in the first 35 ns of ``rst_dsp_n`` is reported done but lost. The read
+answer must be back before byte 1 leaves the node, which leaves the
+register block 37 clk_dsp cycles.
+
 A side of a crossing leaves reset only after the other side has confirmed,
 through a synchronizer, that a clock edge of its own cleared it. So a reset
 while the other clock is stopped holds the crossing empty until that clock

@@ -5,7 +5,6 @@ module dpd_ring_access (
   input  logic        clk_dsp,
   input  logic        dsp_reset,
   input  logic        dsp_held,
-  input  logic        dsp_clear,
   input  logic        request,
   input  logic        request_write,
   input  logic [15:0] request_address,
@@ -67,11 +66,11 @@ module dpd_ring_access (
     end
   end
 
-  // An answer that comes back while the unit is cleared is dropped.
+  // The acknowledge needs no clear. A unit reset waits for reg_done, and
+  // the clk_ring side drops its request only after that, so every answer
+  // still meets a raised request and falls with it.
   always_ff @(posedge clk_dsp) begin
-    if (dsp_clear) begin
-      acknowledge <= 1'b0;
-    end else if (reg_done) begin
+    if (reg_done) begin
       acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;

@@ -30,7 +30,6 @@ module dpd_ring_node
   logic        ring_held;
   logic        ring_clear;
   logic        dsp_held;
-  logic        dsp_clear;
   logic        access_idle;
   logic [3:0]  position;
   logic        addressed;
@@ -40,7 +39,6 @@ module dpd_ring_node
   logic        write_byte;
   logic        launch;
   logic        launched;
-  logic        answered;
   logic        finish;
   logic        done;
   logic        insert;
@@ -75,8 +73,7 @@ module dpd_ring_node
     .follow_clk   (clk_dsp),
     .follow_reset (dsp_reset),
     .follow_idle  (access_idle),
-    .follow_held  (dsp_held),
-    .follow_clear (dsp_clear)
+    .follow_held  (dsp_held)
   );
 
   // ==========================================================================
@@ -154,22 +151,17 @@ module dpd_ring_node
     end
   end
 
-  always_ff @(posedge clk_ring) begin
-    if (ring_clear || ring_in_frame) begin
-      answered <= 1'b0;
-    end else if (launched && acknowledge_sync) begin
-      answered <= 1'b1;
-    end
-  end
-
   // ==========================================================================
   // Delay line
   // ==========================================================================
 
   // A whole packet for this node has arrived when its command byte is about
-  // to leave, so the status and the read data are placed in one cycle.
+  // to leave, so the status and the read data are placed in one cycle. A
+  // read decides five edges after its launch, and the synchronized
+  // acknowledge is seen no earlier than the second edge and stays up for at
+  // least three, so it still marks an early answer at the decision.
   assign finish = position == PACKET_BYTES && addressed;
-  assign done   = launched && (command_write || answered || acknowledge_sync);
+  assign done   = launched && (command_write || acknowledge_sync);
   assign insert = finish && done && !command_write;
 
   always_comb begin
@@ -218,7 +210,6 @@ module dpd_ring_node
     .clk_dsp         (clk_dsp),
     .dsp_reset       (dsp_reset),
     .dsp_held        (dsp_held),
-    .dsp_clear       (dsp_clear),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),

@@ -25,7 +25,6 @@ module dpd_tlm_fifo (
   logic                    tlm_held;
   logic                    tlm_clear;
   logic                    dsp_held;
-  logic                    dsp_clear;
   logic [POINTER_BITS-1:0] write_gray;
   logic [POINTER_BITS-1:0] write_gray_sync;
   logic [POINTER_BITS-2:0] write_address;
@@ -56,8 +55,7 @@ module dpd_tlm_fifo (
     .follow_clk   (clk_dsp),
     .follow_reset (dsp_reset),
     .follow_idle  (1'b1),
-    .follow_held  (dsp_held),
-    .follow_clear (dsp_clear)
+    .follow_held  (dsp_held)
   );
 
   // ==========================================================================
@@ -112,13 +110,13 @@ module dpd_tlm_fifo (
   );
 
   assign empty     = (read_gray == write_gray_sync);
-  assign read_load = !empty && !dsp_held && (!report_valid || report_ready);
+  assign read_load = !empty && (!report_valid || report_ready);
 
   dpd_gray_pointer #(
     .WIDTH (POINTER_BITS)
   ) u_read_pointer (
     .clk     (clk_dsp),
-    .clear   (dsp_clear),
+    .clear   (dsp_held),
     .advance (read_load),
     .gray    (read_gray),
     .address (read_address)

@@ -9,16 +9,13 @@ module dpd_unit_reset (
   input  logic follow_clk,
   input  logic follow_reset,
   input  logic follow_idle,
-  output logic follow_held,
-  output logic follow_clear
+  output logic follow_held
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     LEAD_RUN,
-    LEAD_START,
     LEAD_REQUEST,
     LEAD_CLEAR,
-    LEAD_SETTLE,
     LEAD_CLOSE
   } lead_state_t;
 
@@ -52,20 +49,16 @@ module dpd_unit_reset (
     .q   ({acknowledge_sync, demand_sync})
   );
 
-  // A side clears its crossing state only while the other side is held. The
-  // lead clears once the follow side has acknowledged, and drops the request
-  // one edge after its clear has taken effect, so the follow side never sees
-  // the request fall before the cleared state.
+  // The lead side clears its crossing state only once the follow side has
+  // acknowledged, because a running follow side would read a cleared
+  // pointer as new data. It drops the request at the edge where its clear
+  // takes effect. The follow side releases one edge after it sees the
+  // request fall, so by then the cleared state has passed its synchronizers.
   always_comb begin
     lead_next = lead_state;
     case (lead_state)
       LEAD_RUN: begin
         if (lead_reset || demand_sync) begin
-          lead_next = LEAD_START;
-        end
-      end
-      LEAD_START: begin
-        if (!acknowledge_sync) begin
           lead_next = LEAD_REQUEST;
         end
       end
@@ -75,18 +68,15 @@ module dpd_unit_reset (
         end
       end
       LEAD_CLEAR: begin
-        lead_next = LEAD_SETTLE;
-      end
-      LEAD_SETTLE: begin
         lead_next = LEAD_CLOSE;
       end
       LEAD_CLOSE: begin
         if (!acknowledge_sync && !lead_reset) begin
-          lead_next = demand_sync ? LEAD_START : LEAD_RUN;
+          lead_next = demand_sync ? LEAD_REQUEST : LEAD_RUN;
         end
       end
       default: begin
-        lead_next = LEAD_START;
+        lead_next = LEAD_REQUEST;
       end
     endcase
   end
@@ -94,8 +84,8 @@ module dpd_unit_reset (
   always_ff @(posedge lead_clk) begin
     lead_state <= lead_next;
     lead_held  <= lead_next != LEAD_RUN;
-    lead_clear <= lead_next inside {LEAD_CLEAR, LEAD_SETTLE, LEAD_CLOSE};
-    request    <= lead_next inside {LEAD_REQUEST, LEAD_CLEAR, LEAD_SETTLE};
+    lead_clear <= lead_next inside {LEAD_CLEAR, LEAD_CLOSE};
+    request    <= lead_next inside {LEAD_REQUEST, LEAD_CLEAR};
   end
 
   // ==========================================================================
@@ -108,8 +98,9 @@ module dpd_unit_reset (
     .q   (request_sync)
   );
 
-  // The follow side is released while the lead side is still held, so the
-  // lead side is always the last to leave reset.
+  // The follow side is cleared for as long as it is held, so the lead side
+  // must not act on the follow state without follow_held. It is released
+  // while the lead side is still held, so the lead side leaves reset last.
   always_comb begin
     follow_next = follow_state;
     case (follow_state)
@@ -144,7 +135,6 @@ module dpd_unit_reset (
   always_ff @(posedge follow_clk) begin
     follow_state <= follow_next;
     follow_held  <= follow_next != FOLLOW_RUN;
-    follow_clear <= follow_next inside {FOLLOW_HOLD, FOLLOW_ACKNOWLEDGE};
     demand       <= follow_next == FOLLOW_WANT;
     acknowledge  <= follow_next == FOLLOW_ACKNOWLEDGE;
   end
