@@ -1,0 +1,133 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ===========================================================================
+
+=========================
+Dombra-DPD design review
+=========================
+
+1 Findings
+==========
+
+The plan was read against the requirements by passes that each looked for
+one kind of failure and worked concrete cases through it. A second reading
+of the plan gave cases D1 to D6. Each finding that held is listed in the
+following table with its fix and the test or run that covers it. The run
+names are those of the top testbench (``dpd_top_tb``) and the lane
+testbench (``dpd_lane_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bits 31:26 of the squared magnitude give at most 15 on the full-scale
+       circle, so entries 33 to 63 are never read.
+     - high
+     - Index is bits 29:24, forced to 63 when bit 30 or 31 is set.
+     - lane ``test=sweep``; model unit test of the worked values
+   * - R2
+     - After reset no blend ends, so no fetch starts and every tag is
+       refused.
+     - high
+     - Fetch of entry 0 at reset end or enable, after each blend and after
+       a refusal; first switch uses step 0.
+     - top ``test=switching`` (first tag after reset accepted)
+   * - R3
+     - Steps that do not divide 32 overshoot to w = 33 and wrap in six bits.
+     - medium
+     - w = min(32, w + step); done at w = 32.
+     - lane ``test=switching`` (step 3, every step 0 to 32 against the model)
+   * - R4
+     - A reset of one side of the telemetry FIFO replays or drops reports,
+       and ``tlm_tready`` stays high into logic in reset.
+     - high
+     - FIFO and ring handshake reset as one unit; ready gated by the raw
+       reset.
+     - top ``test=resets`` and ``test=stopped_clock``
+   * - R5
+     - ``rst_dsp_n`` during a fetch leaves a half of two kernels and the
+       delay line feeds pre-reset samples.
+     - high
+     - Valid bit per half and per delay stage; zero output while the live
+       half is not valid.
+     - lane ``test=resets``; top ``test=resets``
+   * - R6
+     - One missing or extra tag makes every later tag meet the wrong set.
+     - medium
+     - A refusal reports its beam and the sequencer searches 32 entries
+       ahead.
+     - top ``test=switching`` (missing, repeated and stray beams)
+   * - R7
+     - With TAPS below 4, 56 bits of each fetch bus reach no gain RAM.
+     - medium
+     - ``fch_data`` is 28 TAPS bits from the shared package.
+     - structure check of the synthesized lane (no unread input)
+   * - R8
+     - Lane pins on the long edges need channels that four stacked lanes
+       leave no room for.
+     - high
+     - Sample-in and scan pins west, all others east; port-buffer strip;
+       south-east spine of 17 um or more.
+     - floorplan check; global routing of the placed top
+   * - R9
+     - The lane abstract launches sample outputs from clk_dsp, so the top
+       fails by about 100 ps on every link output.
+     - high
+     - Multicycle path of two clk_dsp cycles (one for hold) to each
+       clk_linkL on the sample outputs, with its reason.
+     - top sign-off timing; flat timing of both levels
+   * - R10
+     - The cell setting was called a ceiling although the size check
+       allows 1.5 times it.
+     - low
+     - Setting and size check stated apart.
+     - size check of the first synthesis at each level
+   * - D1
+     - A refused tag during a blend frees the half that the blend still
+       reads, and a fetch overwrites it; a stray tag leaves the half ready
+       for a true tag that a fetch then overwrites.
+     - high
+     - A refusal clears ``kst_ready`` at once, only a later fetch sets it,
+       and a fetch starts only when no blend runs.
+     - lane ``test=switching``; top ``test=switching``
+   * - D2
+     - An asynchronously asserted reset reaches the synchronous resets of
+       the store's write controls at different times and can write a wrong
+       row.
+     - high
+     - Every synchronous reset comes from a reset synchronized on both
+       edges; the raw reset only gates ready outputs.
+     - top ``test=resets`` (reset in each cycle of an update); crossing
+       check of the netlist
+   * - D3
+     - ``rst_dsp_n`` with clk_tlm stopped leaves the write pointer at its
+       old value, so old reports are applied again.
+     - high
+     - A side leaves reset only after the other side confirms a clock edge
+       in reset.
+     - top ``test=stopped_clock``
+   * - D4
+     - Samples accepted before the first SYSREF are lost when the phase
+       moves.
+     - high
+     - ``sin_tready`` stays low after reset or re-arm until the phase is
+       taken; a re-arm drains the pipeline first.
+     - lane ``test=resets``; top ``test=latency``
+   * - D5
+     - A one-cycle gap in ``tvalid`` has no defined link word or filter
+       history.
+     - medium
+     - Every clk_dsp cycle is a slot; an empty slot is a zero sample with
+       zero output, and ``sout_valid`` is set when either slot is valid.
+     - lane ``test=gaps``; top ``test=gaps``
+   * - D6
+     - Overlapping fetches of one set lock out its updates for ever.
+     - medium
+     - No per-set lock; an update writes in any free slot of its bank.
+     - top ``test=updates``
