@@ -49,14 +49,14 @@ testbench (``dpd_lane_tb``).
      - high
      - FIFO and ring handshake reset as one unit; ready gated by the raw
        reset.
-     - top ``test=resets`` and ``test=stopped_clock``
+     - top ``test=reset_tlm`` and ``test=sweep_tlm``
    * - R5
      - ``rst_dsp_n`` during a fetch leaves a half of two kernels and the
        delay line feeds pre-reset samples.
      - high
      - Valid bit per half and per delay stage; zero output while the live
        half is not valid.
-     - lane ``test=resets``; top ``test=resets``
+     - lane ``test=resets``; top ``test=reset_dsp``
    * - R6
      - One missing or extra tag makes every later tag meet the wrong set.
      - medium
@@ -103,7 +103,7 @@ testbench (``dpd_lane_tb``).
      - high
      - Every synchronous reset comes from a reset synchronized on both
        edges; the raw reset only gates ready outputs.
-     - top ``test=resets`` (reset in each cycle of an update); crossing
+     - top ``test=reset_dsp`` and ``test=sweep_tlm``; crossing
        check of the netlist
    * - D3
      - ``rst_dsp_n`` with clk_tlm stopped leaves the write pointer at its
@@ -111,23 +111,23 @@ testbench (``dpd_lane_tb``).
      - high
      - A side leaves reset only after the other side confirms a clock edge
        in reset.
-     - top ``test=stopped_clock``
+     - top ``test=reset_tlm`` (listed miss, see signoff/pending)
    * - D4
      - Samples accepted before the first SYSREF are lost when the phase
        moves.
      - high
      - ``sin_tready`` stays low after reset or re-arm until the phase is
        taken; a re-arm drains the pipeline first.
-     - lane ``test=resets``; top ``test=latency``
+     - lane ``test=resets``; top ``test=sysref``
    * - D5
      - A one-cycle gap in ``tvalid`` has no defined link word or filter
        history.
      - medium
      - Every clk_dsp cycle is a slot; an empty slot is a zero sample with
        zero output, and ``sout_valid`` is set when either slot is valid.
-     - lane ``test=gaps``; top ``test=gaps``
+     - lane ``test=gaps``; top ``test=switching``
    * - D6
      - Overlapping fetches of one set lock out its updates for ever.
      - medium
      - No per-set lock; an update writes in any free slot of its bank.
-     - top ``test=updates``
+     - top ``test=update``
