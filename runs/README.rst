@@ -20,3 +20,13 @@ Run   Level     Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC 
 3     dpd_lane  sign-off 1      +1.1        0          -53.8      0         0      3,401.6        r03_lane_signoff
 4     dpd_lane  sign-off 2      -33.8       -33.8      -57.4      0         0      3,386.6        r03_lane_signoff
 ====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
+
+Runs 3 and 4 of the lane's sign-off followed, with the fixes named in
+their record. Their figures are listed in the following table.
+
+====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
+Run   Level     Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Cell area um2  Record
+====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
+5     dpd_lane  sign-off 3      .           .          .          0         0      .              r03_lane_signoff
+6     dpd_lane  sign-off 4      -13.9       -13.9      -62.8      0         0      3,362          r03_lane_signoff
+====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================

@@ -47,3 +47,17 @@ pass. The hold misses in shift are at input ports whose shift budget allows
 a scan-in path that the clock tree moved; the slew miss is on the clk_link
 leaves. All three are listed in signoff/pending. The record check fails
 until runs/signoff.csv is written with --record.
+
+Runs 3 and 4 followed. The link level of the clock tree became three
+buffers, which brought the clock-pin slew to 51.9 ps, and the launching
+leaves were matched to within 10 ps of the clk_link leaves. Run 4 passes
+clocks, electrical, DRC, LVS, routing and IR (0.77%), with 23,666 cells,
+3,362 um2 and 66.9% utilization. Its slack misses are setup -13.9 ps on
+``scan_in[0]`` to a link flop's scan input, func hold -14.6 ps at FF on 48
+endpoints and shift hold -62.8 ps at FF on 177 scan-flop D pins fed from
+ports. The lane's own scripts give clk_dsp insertion 205.4 ps and skew
+39.1 ps at SS, the clk_link leaves 4.6 ps from their launching leaves, and
+hold buffers of 70.4 um2 (2.09% of cell area, crossing 0.76, port 44.70,
+macro 13.14, shift 11.84 um2). The chain heads lie far from the scan-in
+pins because the chains take the smallest domain first; that and the
+shift-mode input window are the next work.

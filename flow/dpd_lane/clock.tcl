@@ -39,7 +39,6 @@ foreach inst [list $divider $link_inverter [$block findInst $link_clock_mux] [$b
 }
 detailed_placement
 
-
 # ============================================================================
 # Trees
 # ============================================================================
@@ -66,7 +65,7 @@ report_cts -out_file $build_dir/reports/clock.cts
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-match_transfer clk_dsp clk_link $link_delay_cells link_launch_delay [mode_scenes func]
+match_transfer clk_dsp clk_link $link_delay_cells $link_match_tolerance link_launch_delay [mode_scenes func]
 detailed_placement
 
 # ============================================================================

@@ -68,48 +68,51 @@ set m6_strap_offset  1.50
 # Placement
 # ============================================================================
 
-set signal_layers    M2-M6
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+set place_density      0.72
 
 # The strip along the west pins keeps room for the delay cells of the port
 # and scan-input hold windows.
 set west_strip_width   8.0
 set west_strip_density 40
-set clock_layers     M4-M6
-set place_density    0.72
 
 # ============================================================================
 # Clock tree
 # ============================================================================
 
-set clock_port        clk_dsp
-set clock_buffers     {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set dsp_clock_mux     u_dsp_clock_mux.u_cell
-set link_clock_mux    u_link_clock_mux.u_cell
-set link_tree_buffer  BUFx12f_ASAP7_75t_SL
-set link_tree_width   3
-set delay_buffer_fanout 8
-set divider_pattern   u_divider.*
-set clock_makers      {u_divider.*}
-set ram_clock_pins    {wclk rclk}
+set clock_port         clk_dsp
+set clock_buffers      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set dsp_clock_mux      u_dsp_clock_mux.u_cell
+set link_clock_mux     u_link_clock_mux.u_cell
+set link_tree_buffer   BUFx12f_ASAP7_75t_SL
+set link_tree_width    3
+set divider_pattern    u_divider.*
+set clock_makers       {u_divider.*}
+set ram_clock_pins     {wclk rclk}
 
 # The launching leaves of the clk_dsp to clk_link transfer wait for the
-# divider with one of these cells on each of their leaf nets.
-set link_delay_cells  {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L
-                       BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+# divider behind buffers of one of these cells, each driving a few leaves.
+# They wait no longer than the match needs, since some of them time ports
+# and are held near the mean arrival.
+set link_delay_cells   {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+                        BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+set delay_buffer_fanout 8
+set link_match_tolerance 10
 
 # ============================================================================
-# Hold
+# Setup and hold repair
 # ============================================================================
 
-set setup_margin      15
-set port_setup_margin 40
-set hold_margin       10
-set hold_cells_barred {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
-set hold_cells_freed  {HB*xp67_ASAP7_75t_L}
+set setup_margin       15
+set port_setup_margin  40
+set hold_margin        10
+set hold_cells_barred  {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
+set hold_cells_freed   {HB*xp67_ASAP7_75t_L}
 set hold_branch_buffer BUFx2_ASAP7_75t_L
-set hold_causes       {crossing port macro shift tree}
-set scan_modes        {shift}
+set hold_causes        {crossing port macro shift tree}
+set scan_modes         {shift}
 
 # ============================================================================
 # Routing and fill

@@ -253,10 +253,11 @@ proc worst_offset {offsets} {
 # Matched transfer
 # ============================================================================
 
-# The launching leaves get a delay buffer on each of their leaf nets, of the
-# cell that brings the two trees closest at every scene. The capture tree
-# starts behind the divider, so it can only be the later one.
-proc match_transfer {launch_clock capture_clock delay_cells prefix scenes} {
+# The launching leaves get delay buffers of the cell that adds the least
+# delay and still brings the two trees within the tolerance at every scene,
+# or else of the cell that brings them closest. The capture tree starts
+# behind the divider, so it can only be the later one.
+proc match_transfer {launch_clock capture_clock delay_cells tolerance prefix scenes} {
   set launch_pins [transfer_launch_pins $launch_clock $capture_clock]
   set offsets [transfer_offsets $launch_clock $launch_pins $capture_clock $scenes]
   puts [format "clock: %s leaves %s after the %d launching %s leaves" $capture_clock \
@@ -283,6 +284,8 @@ proc match_transfer {launch_clock capture_clock delay_cells prefix scenes} {
 
   set best_cell ""
   set best_worst [worst_offset $offsets]
+  set least_cell ""
+  set least_mean -inf
   foreach cell $delay_cells {
     set added [delay_pin_groups $groups $cell $prefix]
     estimate_parasitics -placement
@@ -293,6 +296,13 @@ proc match_transfer {launch_clock capture_clock delay_cells prefix scenes} {
       set best_cell  $cell
       set best_worst [worst_offset $trial]
     }
+    if {[worst_offset $trial] <= $tolerance && [mean_of [dict values $trial]] > $least_mean} {
+      set least_cell $cell
+      set least_mean [mean_of [dict values $trial]]
+    }
+  }
+  if {$least_cell ne ""} {
+    set best_cell $least_cell
   }
   if {$best_cell ne ""} {
     delay_pin_groups $groups $best_cell $prefix
