@@ -159,7 +159,8 @@ foreach {launch capture} {
 # ============================================================================
 
 # Each raw reset enters the two-stage synchronizer of its own domain, and
-# rst_dsp_n and rst_tlm_n also close the ready outputs without a clock edge.
+# rst_dsp_n also closes the ready outputs without a clock edge. The clk_tlm
+# synchronizer is cleared at once by rst_tlm_n and released by clk_tlm.
 # Each is held to one period of its own clock, so that its synchronizer sees
 # an assertion within one cycle.
 set_max_delay -ignore_clock_latency 709.2 -from [get_ports rst_dsp_n]

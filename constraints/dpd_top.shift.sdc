@@ -76,7 +76,7 @@ set_output_delay {*}$scan -min    0 $shift_out
 # ============================================================================
 
 # The raw resets enter two-stage synchronizers, which run on clk_scan in
-# shift, and rst_dsp_n and rst_tlm_n also close the ready outputs without a
-# clock edge. Each is held to one clk_scan period.
+# shift, and rst_dsp_n also closes the ready outputs without a clock edge.
+# Each is held to one clk_scan period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_dsp_n rst_tlm_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_dsp_n rst_tlm_n rst_ring_n}]

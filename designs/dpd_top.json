@@ -20,6 +20,7 @@
     "rtl/dpd_link_output.sv",
     "rtl/dpd_link_phase.sv",
     "rtl/dpd_regs.sv",
+    "rtl/dpd_reset_sync.sv",
     "rtl/dpd_ring_access.sv",
     "rtl/dpd_ring_node.sv",
     "rtl/dpd_sample_line.sv",

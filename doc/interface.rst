@@ -320,9 +320,12 @@ A reset of one domain alone has these effects in the others:
   reset and for 8 cycles after; an access that had reached the clk_dsp side
   completes there, and its answer is dropped.
 
-A pulse of ``rst_tlm_n`` or ``rst_ring_n`` while its own clock is stopped
-is shorter than its minimum length and is not seen by that side;
-``tlm_tready`` is low during it and returns at its release. A ring write
+The clk_tlm synchronizer is cleared by ``rst_tlm_n`` without a clock edge.
+A pulse of ``rst_tlm_n`` of any length, even while clk_tlm is stopped,
+therefore empties the FIFO once clk_tlm runs, and ``tlm_tready`` stays low
+from the assertion until the FIFO has left reset on both sides. A pulse of
+``rst_ring_n`` while clk_ring is stopped is shorter than its minimum length
+and is not seen. A ring write
 is posted: command bit 7 means that it was launched, and a write launched
 in the first 35 ns of ``rst_dsp_n`` is reported done but lost. The read
 answer must be back before byte 1 leaves the node, which leaves the

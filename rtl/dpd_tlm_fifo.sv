@@ -41,10 +41,12 @@ module dpd_tlm_fifo (
   // Resets
   // ==========================================================================
 
-  dpd_sync u_tlm_reset_sync (
-    .clk (clk_tlm),
-    .d   (rst_tlm_n),
-    .q   (tlm_reset_n)
+  // The clk_tlm reset is caught without a clock edge, so a pulse while
+  // clk_tlm is stopped still clears the FIFO once the clock runs again.
+  dpd_reset_sync u_tlm_reset_sync (
+    .clk   (clk_tlm),
+    .rst_n (rst_tlm_n),
+    .q_n   (tlm_reset_n)
   );
 
   dpd_unit_reset u_unit_reset (
@@ -73,10 +75,11 @@ module dpd_tlm_fifo (
   assign full = (write_gray == {~read_gray_sync[POINTER_BITS-1 -: 2],
                                 read_gray_sync[POINTER_BITS-3:0]});
 
-  // Both raw resets and the clk_dsp hold flop close the port without a
-  // clk_tlm edge. The dsp hold only falls while tlm_held is still set, so
-  // tlm_tready never rises from a clk_dsp edge.
-  assign tlm_tready   = !full && !tlm_held && !dsp_held && rst_tlm_n && rst_dsp_n;
+  // The caught clk_tlm reset, the raw clk_dsp reset and the clk_dsp hold
+  // flop close the port without a clk_tlm edge. The caught reset falls only
+  // after tlm_held is set, and the dsp hold only while tlm_held is still
+  // set, so tlm_tready never rises from a clk_dsp edge.
+  assign tlm_tready   = !full && !tlm_held && !dsp_held && tlm_reset_n && rst_dsp_n;
   assign write_accept = tlm_tvalid && tlm_tready;
 
   dpd_gray_pointer #(

@@ -66,7 +66,7 @@ reason = "answer, held until the next access and placed on the synchronized ackn
 # clk_dsp hold of the FIFO reach the port and the write pointer directly.
 [[crossing]]
 scheme = "other"
-from   = ["rst_dsp_n", "rst_tlm_n", "u_tlm_fifo.u_unit_reset.follow_held"]
+from   = ["rst_dsp_n", "u_tlm_fifo.u_unit_reset.follow_held"]
 to     = ["tlm_tready", "u_tlm_fifo.u_write_pointer.gray"]
 reason = "these only lower tlm_tready, since each is released while the clk_tlm side is still held, and a late advance moves one bit of the Gray write pointer, which settles to the old or the new pointer"
 

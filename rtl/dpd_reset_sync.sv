@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------------
+// dpd_reset_sync.sv : reset synchronizer, asynchronous assertion
+// ----------------------------------------------------------------------------
+module dpd_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic q_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q_n = stage2_q;
+
+endmodule
