@@ -7,7 +7,12 @@ import os
 import re
 import sys
 
-CAUSES = ("crossing", "port", "macro", "shift", "tree")
+CAUSES = ("crossing", "port", "macro", "shift", "scan_data", "tree")
+
+# In a scan mode a scan flop's D pin is scan_data and its SI pin is shift,
+# and both count as scan shift.
+GROUPS = (("crossing", ("crossing",)), ("macro pins", ("macro",)),
+          ("scan shift", ("shift", "scan_data")), ("other", ("port", "tree")))
 HOLD_NAME = re.compile(r"^hold_(?P<cause>[a-z_]+?)_\d+$")
 UNNAMED_HOLD = re.compile(r"^hold\d+$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -87,6 +92,12 @@ def main():
     print(f"{'cause':<10}{'buffers':>8}{'area um2':>11}{'of cells':>10}")
     for cause, (count, area) in by_cause.items():
         print(f"{cause:<10}{count:>8}{area:>11.2f}{100 * area / cell_area:>9.2f}%")
+    print()
+    print(f"{'group':<12}{'buffers':>8}{'area um2':>11}{'of cells':>10}")
+    for group, causes in GROUPS:
+        count = sum(by_cause[cause][0] for cause in causes)
+        area = sum(by_cause[cause][1] for cause in causes)
+        print(f"{group:<12}{count:>8}{area:>11.2f}{100 * area / cell_area:>9.2f}%")
     share = 100 * total / cell_area
     print(f"{'total':<10}{sum(c for c, _ in by_cause.values()):>8}{total:>11.2f}{share:>9.2f}%"
           f"  of {cell_area:.2f} um2 of standard cells")

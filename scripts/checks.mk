@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# checks.mk : flat timing, scan shift, top clocks and hold buffers
+# ----------------------------------------------------------------------------
+
+CHECKS_DIR             := $(BUILD)/checks
+CHECK_THREADS          := 2
+CHECK_TIMEOUT_S        := 1800
+TOP_HOLD_MAX_PCT       := 7
+
+.PHONY: check-flat check-scan-shift check-top-clocks check-top-hold
+.PHONY: check-flat-scripts check-scan-shift-scripts check-top-clocks-scripts check-top-hold-scripts
+
+check-flat check-top-clocks check-flat-scripts check-top-clocks-scripts: PNR_THREADS := $(CHECK_THREADS)
+check-scan-shift check-scan-shift-scripts: SIM_THREADS := $(CHECK_THREADS)
+
+# ============================================================================
+# Inputs
+# ============================================================================
+
+# The final layouts of both levels; a check of an earlier stage names its
+# files and sets CHECK_LAYOUTS empty, so that make builds nothing.
+CHECK_LAYOUTS          ?= $(BUILD)/dpd_lane/final.odb $(BUILD)/dpd_top/final.odb
+CHECK_NETLIST_dpd_lane ?= $(BUILD)/dpd_lane/final.v
+CHECK_SPEF_dpd_lane    ?= $(BUILD)/dpd_lane/final.spef
+CHECK_CHAINS_dpd_lane  ?= $(BUILD)/dpd_lane/reports/scan_chains.txt
+CHECK_NETLIST_dpd_top  ?= $(BUILD)/dpd_top/final.v
+CHECK_SPEF_dpd_top     ?= $(BUILD)/dpd_top/final.spef
+CHECK_CHAINS_dpd_top   ?= $(BUILD)/dpd_top/reports/scan_chains.txt
+CHECK_DATABASE_dpd_top ?= $(BUILD)/dpd_top/final.odb
+CHECK_DEF_dpd_top      ?= $(BUILD)/dpd_top/final.def
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+FLAT_MODES             := func shift
+FLAT_CORNERS           := slow typical fast
+FLAT_SHOWN             := ' (parasitics|registers|setup|hold):| levels |^flat_timing'
+
+# $(call flat_run,LEVEL,MODE,CORNER,STEM,SETTINGS): report STEM.txt, log STEM.log
+flat_run               = FLAT_LEVEL=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_THREADS=$(CHECK_THREADS) \
+                       FLAT_NETLIST=$(CHECK_NETLIST_$(1)) FLAT_SPEF=$(CHECK_SPEF_$(1)) \
+                       FLAT_LANE_NETLIST=$(CHECK_NETLIST_dpd_lane) FLAT_LANE_SPEF=$(CHECK_SPEF_dpd_lane) \
+                       FLAT_REPORT=$(4).txt $(5) \
+                       timeout $(CHECK_TIMEOUT_S) $(PNR_RUN) scripts/flat_timing.tcl > $(4).log 2>&1
+
+# Every mode and corner is timed, and the check passes when each session
+# ends with its own PASS.
+check-flat: $(CHECK_LAYOUTS)
+	@mkdir -p $(CHECKS_DIR)/flat
+	@passed=0; failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    stem=$(CHECKS_DIR)/flat/dpd_top.$$mode.$$corner; \
+	    log=$$stem.log; \
+	    if $(call flat_run,dpd_top,$$mode,$$corner,$$stem,) && grep -q '^flat_timing: PASS' $$log; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=$$((failed + 1)); \
+	      grep -q '^flat_timing' $$log || { echo "flat_timing: FAIL: dpd_top $$mode $$corner ended early"; tail -5 $$log; }; \
+	    fi; \
+	    grep -hE $(FLAT_SHOWN) $$log || true; \
+	  done; \
+	done; \
+	echo "check-flat: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each bad input must fail for its own reason: a missing lane SPEF, a lane
+# SPEF cut to its first thousand nets, and a lane clocked late.
+check-flat-scripts: $(CHECK_LAYOUTS)
+	@mkdir -p $(CHECKS_DIR)/flat
+	@if $(call flat_run,dpd_top,func,slow,$(CHECKS_DIR)/flat/missing_spef,FLAT_LANE_SPEF=$(CHECKS_DIR)/flat/missing.spef); then \
+	  echo "check-flat-scripts: flat_timing.tcl passed without the lane SPEF"; exit 1; fi
+	@grep '^flat_timing: FAIL: .* is missing' $(CHECKS_DIR)/flat/missing_spef.log
+	@awk '/^\*D_NET/ { nets++ } nets <= 1000' $(CHECK_SPEF_dpd_lane) > $(CHECKS_DIR)/flat/cut.spef
+	@if $(call flat_run,dpd_lane,func,typical,$(CHECKS_DIR)/flat/cut_spef,FLAT_SPEF=$(CHECKS_DIR)/flat/cut.spef); then \
+	  echo "check-flat-scripts: flat_timing.tcl passed a lane SPEF without most nets"; exit 1; fi
+	@grep '^flat_timing: FAIL: .* loaded drivers have no parasitics' $(CHECKS_DIR)/flat/cut_spef.log
+	@if $(call flat_run,dpd_top,func,slow,$(CHECKS_DIR)/flat/late_lane,FLAT_CASE=tests/cases/flat_late_lane.tcl); then \
+	  echo "check-flat-scripts: flat_timing.tcl passed a late lane"; exit 1; fi
+	@grep '^flat_timing: FAIL: .* across the levels' $(CHECKS_DIR)/flat/late_lane.log
+	@echo "check-flat-scripts: every flat timing case failed on its bad input"
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN_LIBERTY           := $(foreach view,AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz \
+                          OA_RVT_TT_nldm_211120.lib.gz SIMPLE_RVT_TT_nldm_211120.lib.gz SEQ_RVT_TT_nldm_220123.lib,\
+                          $(ASAP7_LIB_DIR)/asap7sc7p5t_$(view))
+SCAN_MODELS_dpd_lane   := tb/models/fakeregfile_64x64.sv
+SCAN_MODELS_dpd_top    := tb/models/fakeregfile_64x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+SCAN_BENCH             := tb/scan/scan_shift_tb.sv
+
+# $(call scan_prepare,LEVEL,OUT_DIR,SETTINGS)
+scan_prepare           = $(PYTHON) scripts/scan_shift.py $(1) $(2) \
+                         --netlist $(CHECK_NETLIST_$(1)) --chains $(CHECK_CHAINS_$(1)) \
+                         $(if $(filter dpd_top,$(1)),--lane-netlist $(CHECK_NETLIST_dpd_lane) --lane-chains $(CHECK_CHAINS_dpd_lane)) \
+                         --liberty $(SCAN_LIBERTY) --models $(SCAN_MODELS_$(1)) --bench $(SCAN_BENCH) $(3)
+
+# A level passes when the bench prints SCAN PASS and never SCAN FAIL.
+# $(call scan_check,LEVEL,OUT_DIR,SETTINGS)
+scan_check             = mkdir -p $(2); \
+                       if $(call scan_prepare,$(1),$(2),$(3)) > $(2)/prepare.log 2>&1 \
+                          && timeout $(CHECK_TIMEOUT_S) $(call sim_run,$(2)/files.f,scan_shift_tb,1,,$(2)/sim.log) \
+                          && grep -q '^SCAN PASS' $(2)/sim.log && ! grep -q 'SCAN FAIL' $(2)/sim.log; then \
+                         echo "scan $(1): $$(grep -h '^SCAN PASS' $(2)/sim.log)"; \
+                       else \
+                         cat $(2)/prepare.log; grep -hE 'FAIL' $(2)/sim.log 2>/dev/null; false; \
+                       fi
+
+check-scan-shift: $(CHECK_LAYOUTS)
+	@failed=0; \
+	{ $(call scan_check,dpd_lane,$(CHECKS_DIR)/scan/dpd_lane,); } || failed=1; \
+	{ $(call scan_check,dpd_top,$(CHECKS_DIR)/scan/dpd_top,); } || failed=1; \
+	exit $$failed
+
+# The bad netlists are made from the lane's: one scan input cut open, and
+# one flop taken off its chain. A missing stitch report must fail too.
+check-scan-shift-scripts: $(CHECK_LAYOUTS)
+	@if { $(call scan_check,dpd_lane,$(CHECKS_DIR)/scan/cut,--break cut); } > /dev/null; then \
+	  echo "check-scan-shift-scripts: the bench passed a chain with a cut link"; exit 1; fi
+	@grep 'FAIL: .* unknown bits at scan_out' $(CHECKS_DIR)/scan/cut/sim.log
+	@if { $(call scan_check,dpd_lane,$(CHECKS_DIR)/scan/skip,--break skip); } > /dev/null; then \
+	  echo "check-scan-shift-scripts: the bench passed a chain one flop short"; exit 1; fi
+	@grep 'FAIL: the pattern comes out after' $(CHECKS_DIR)/scan/skip/sim.log
+	@if { $(call scan_check,dpd_lane,$(CHECKS_DIR)/scan/no_chains,--chains $(CHECKS_DIR)/scan/missing.txt); } > /dev/null; then \
+	  echo "check-scan-shift-scripts: scan_shift.py ran without the stitch report"; exit 1; fi
+	@grep '^scan_shift: FAIL: .* is missing' $(CHECKS_DIR)/scan/no_chains/prepare.log
+	@echo "check-scan-shift-scripts: every scan shift case failed on its bad input"
+
+# ============================================================================
+# Top clocks
+# ============================================================================
+
+# $(call top_clocks_run,LOG,SETTINGS)
+top_clocks_run         = CLOCK_DATABASE=$(CHECK_DATABASE_dpd_top) CLOCK_SPEF=$(CHECK_SPEF_dpd_top) \
+                       CLOCK_REPORT=$(basename $(1)).clocks $(2) \
+                       timeout $(CHECK_TIMEOUT_S) $(PNR_RUN) scripts/top_clocks.tcl > $(1) 2>&1
+
+check-top-clocks: $(CHECK_LAYOUTS)
+	@mkdir -p $(CHECKS_DIR)/clocks
+	@$(call top_clocks_run,$(CHECKS_DIR)/clocks/top.log,) \
+	  || { grep -E '^top_clocks' $(CHECKS_DIR)/clocks/top.log || tail -5 $(CHECKS_DIR)/clocks/top.log; exit 1; }
+	@grep -E '^(slow|typical|fast) +(clk_|lane pins)|^top_clocks' $(CHECKS_DIR)/clocks/top.log
+
+check-top-clocks-scripts: $(CHECK_LAYOUTS)
+	@mkdir -p $(CHECKS_DIR)/clocks
+	@if $(call top_clocks_run,$(CHECKS_DIR)/clocks/late_lane.log,CLOCK_CASE=tests/cases/top_clocks_late_lane.tcl); then \
+	  echo "check-top-clocks-scripts: top_clocks.tcl passed a late lane clock pin"; exit 1; fi
+	@grep '^top_clocks: FAIL: clk_dsp reaches u_lane3/clk_dsp' $(CHECKS_DIR)/clocks/late_lane.log
+	@if $(call top_clocks_run,$(CHECKS_DIR)/clocks/missing_spef.log,CLOCK_SPEF=$(CHECKS_DIR)/clocks/missing.spef); then \
+	  echo "check-top-clocks-scripts: top_clocks.tcl passed a layout without parasitics"; exit 1; fi
+	@grep '^top_clocks: FAIL: .* is missing' $(CHECKS_DIR)/clocks/missing_spef.log
+	@echo "check-top-clocks-scripts: every top clock case failed on its bad input"
+
+# ============================================================================
+# Top hold buffers
+# ============================================================================
+
+check-top-hold: $(CHECK_LAYOUTS)
+	@$(PYTHON) scripts/hold_buffers.py $(CHECK_DEF_dpd_top) --lef $(TOP_LEFS) --max-pct $(TOP_HOLD_MAX_PCT)
+
+check-top-hold-scripts:
+	@if $(PYTHON) scripts/hold_buffers.py tests/cases/hold_top_heavy.def --lef $(TOP_LEFS) --max-pct $(TOP_HOLD_MAX_PCT); then \
+	  echo "check-top-hold-scripts: hold_buffers.py passed hold_top_heavy.def"; exit 1; fi
+	@echo "check-top-hold-scripts: the top hold case failed on its bad input"
+
+CHECK_TARGETS += check-flat check-flat-scripts check-scan-shift check-scan-shift-scripts \
+                 check-top-clocks check-top-clocks-scripts check-top-hold check-top-hold-scripts
