@@ -9,6 +9,7 @@ SHELL          := /bin/bash
 .SUFFIXES:
 
 BUILD          := build
+STAMPS         := $(BUILD)/stamps
 LEVELS         := dpd_lane dpd_top
 SIGNOFF        := signoff
 SIGNOFF_CORES  ?= 4
@@ -23,6 +24,7 @@ FLOORPLAN_CHECK       ?=
 
 include tools/tools.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 .PHONY: all versions synth synth-lane synth-top sim bench early equiv check signoff model ci ci-flow ci-floorplan FORCE
 all: synth
@@ -47,7 +49,6 @@ MACROS_dpd_top  := $(call design_list,dpd_top,macros)
 # ============================================================================
 # A stamp is rewritten only when the hashes of its inputs change, so a stage
 # follows the content of its inputs and not their dates.
-STAMPS         := $(BUILD)/stamps
 
 # $(call content_stamp,STAMP,FILES,SETTINGS)
 define content_stamp

@@ -58,7 +58,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 # Port environment
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view for the chip is written without drivers, which the chip
+# gives itself.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -149,6 +153,18 @@ foreach {launch capture} {
   clk_dsp  clk_tlm
   clk_ring clk_dsp
   clk_dsp  clk_ring
+} {
+  set_max_delay -ignore_clock_latency 709.2 -from [get_clocks $launch] -to [get_clocks $capture]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# clk_tlm and clk_ring meet only where a scan chain passes from one to the
+# other through a lockup latch. Scan flops load D in functional mode, so
+# these paths carry nothing there, and they keep the same bound as the
+# crossings above.
+foreach {launch capture} {
+  clk_tlm  clk_ring
+  clk_ring clk_tlm
 } {
   set_max_delay -ignore_clock_latency 709.2 -from [get_clocks $launch] -to [get_clocks $capture]
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]

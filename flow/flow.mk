@@ -16,9 +16,14 @@ layout-top: $(BUILD)/dpd_top/place.odb
 # Stages
 # ============================================================================
 
+# A stage is redone when the content of its scripts or inputs changes, as
+# its stamp tells.
 # $(call layout_stage,LEVEL,STAGE,INPUTS)
 define layout_stage
-$(BUILD)/$(1)/$(2).odb: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(LAYOUT_LIBRARY) $(3)
+$(STAMPS)/layout-$(1)-$(2).sha256: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(LAYOUT_LIBRARY) $(3) FORCE
+	@$$(call content_stamp,$$@,flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(LAYOUT_LIBRARY) $(3),$(PNR_THREADS))
+
+$(BUILD)/$(1)/$(2).odb: $(STAMPS)/layout-$(1)-$(2).sha256
 	@mkdir -p $(BUILD)/$(1)
 	@echo "layout $(1): $(2)"
 	@$(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -60,14 +65,39 @@ check-floorplan: $(BUILD)/dpd_lane/place.odb $(BUILD)/dpd_top/place.odb
 	exit $$failed
 
 # ============================================================================
+# Routed slack
+# ============================================================================
+
+# Negative slack after routing fails unless an open item lists it.
+ROUTED_SLACK_dpd_lane := $(BUILD)/dpd_lane/reports/route.slack
+ROUTED_SLACK_dpd_top  := $(BUILD)/dpd_top/reports/final.slack
+
+.PHONY: flow-slack flow-slack-scripts
+flow-slack: $(BUILD)/dpd_lane/final.odb $(BUILD)/dpd_top/final.odb
+	@failed=0; \
+	$(PYTHON) scripts/flow_slack.py dpd_lane $(ROUTED_SLACK_dpd_lane) || failed=1; \
+	$(PYTHON) scripts/flow_slack.py dpd_top $(ROUTED_SLACK_dpd_top) || failed=1; \
+	exit $$failed
+
+flow-slack-scripts:
+	@if $(PYTHON) scripts/flow_slack.py dpd_lane tests/cases/slack_negative.rpt \
+	    --pending tests/cases/pending_empty; then \
+	  echo "flow-slack-scripts: flow_slack.py passed unlisted negative slack"; exit 1; fi
+	@if $(PYTHON) scripts/flow_slack.py dpd_lane tests/cases/slack_unparsed.rpt; then \
+	  echo "flow-slack-scripts: flow_slack.py passed a report that it cannot read"; exit 1; fi
+	@echo "flow-slack-scripts: flow_slack.py failed on its bad inputs"
+
+CHECK_TARGETS += flow-slack-scripts
+
+# ============================================================================
 # Hooks of the top Makefile
 # ============================================================================
 
 EARLY_DEF_dpd_lane   := $(BUILD)/dpd_lane/place.def
 EARLY_DEF_dpd_top    := $(BUILD)/dpd_top/place.def
-FLOW_NETLIST_dpd_lane := $(BUILD)/dpd_lane/place.v
-FLOW_NETLIST_dpd_top  := $(BUILD)/dpd_top/place.v
+FLOW_NETLIST_dpd_lane := $(BUILD)/dpd_lane/final.v
+FLOW_NETLIST_dpd_top  := $(BUILD)/dpd_top/final.v
 FLOORPLAN_CHECK      := check-floorplan
-FLOW_CI_TARGETS      := layout
-FLOW_SIGNOFF_TARGETS_dpd_lane := layout-lane
-FLOW_SIGNOFF_TARGETS_dpd_top  := layout-top
+FLOW_CI_TARGETS      := $(BUILD)/dpd_lane/final.gds $(BUILD)/dpd_top/final.odb flow-slack
+FLOW_SIGNOFF_TARGETS_dpd_lane := lane-final
+FLOW_SIGNOFF_TARGETS_dpd_top  := $(BUILD)/dpd_top/final.gds

@@ -62,13 +62,15 @@ $twin setLocation $mux_x $mux_y
 $twin setPlacementStatus PLACED
 
 set register_root [output_net_of $dsp_clock_mux Y]
-hang_on_leaves $ram_clocks $register_root ram_clock
+hang_on_leaves $ram_clocks $register_root ram_clock $ram_clock_reach
 detailed_placement
 report_cts -out_file $build_dir/reports/clock.cts
 
 # clk_scan reaches the root muxes and every lane's scan clock pin, and is
 # a clock in shift alone.
-set scan_clock_net [[[$block findBTerm $scan_clock_port] getNet] getName]
+set scan_clock_net [[$block findBTerm $scan_clock_port] getNet]
+$scan_clock_net setDoNotTouch 0
+set scan_clock_net [$scan_clock_net getName]
 clock_tree_synthesis -clk_nets [list $scan_clock_net] -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones
 
 set_propagated_clock [all_clocks]
@@ -91,6 +93,12 @@ foreach scene [mode_scenes func] {
 # ============================================================================
 # Setup behind the tree
 # ============================================================================
+
+# A clock that is constant in one mode is a plain net to repair there, so
+# the trees are fixed before any repair.
+foreach net_name [clock_tree_nets [list $clock_port clk_tlm clk_ring $scan_clock_port] $clock_muxes] {
+  [$block findNet $net_name] setDoNotTouch 1
+}
 
 read_modes_behind_tree [list func $sdc_file shift $shift_sdc_file]
 set_mode func

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 stage_begin final
-stage_load_scenes route
+stage_load_scenes eco
 read_modes_behind_tree [list func $sdc_file shift $shift_sdc_file]
 set_mode func
 set_propagated_clock [all_clocks]
@@ -13,9 +13,7 @@ set_propagated_clock [all_clocks]
 # Fill
 # ============================================================================
 
-filler_placement $fill_cells
-global_connect
-check_placement
+fill_rows $fill_cells
 
 # ============================================================================
 # Database and netlist
@@ -31,6 +29,6 @@ write_verilog $build_dir/final.v
 # Parasitics and timing
 # ============================================================================
 
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+extract_routed $kit_dir/rcx_patterns.rules $build_dir/final.spef
+report_scene_slacks $build_dir/reports/final.slack
 report_timing_summary

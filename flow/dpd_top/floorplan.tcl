@@ -37,22 +37,28 @@ set banks_east   [expr {$bank_x + ($pairs - 1) * $pair_width + $right_offset + $
 set spine_min    [expr {$schedule_width + 3 * $macro_halo_x + $min_row_piece}]
 set south_spine  [expr {$schedule_width + 4 * $macro_halo_x + $min_row_piece + $sequencer_row}]
 
-# Each quadrant is as tall as two pairs of abutted lanes, or as the two bank rows
-# with the logic band above them. Its width gives the top's own area at the
+# Each quadrant is as tall as the lane stack, or as the two bank rows with the
+# logic band above them. Its width gives the top's own area at the
 # target utilization, but never less than the lanes or the banks with their
 # spines.
-set lane_stack [expr {2 * $core_margin_y + 4 * $lane_height + 2 * $lane_channel}]
+# The middle pair stands a hair apart rather than abutting, since a height
+# off the track grid would leave the lanes' obstructions 18 nm apart.
+set lane_pitch    [snap_up [expr {$lane_height + $lane_gap}] $lane_pin_grid]
+set channel_pitch [snap_up [expr {$lane_height + $lane_channel}] $lane_pin_grid]
+set lane_stack [expr {2 * $core_margin_y + 2 * $lane_pin_grid + $lane_pitch + 2 * $channel_pitch + $lane_height}]
 set bank_stack [expr {$core_margin_y + 2 * $bank_height + $bank_row_gap + $macro_halo_y + $logic_band}]
 set quadrant_y [snap_up [expr {max($lane_stack, $bank_stack)}] $outline_step_y]
 
 # The core of an L loses a margin along each edge, 4 (qx + qy) in all.
+# The width for the target is rounded down, so that utilization does not
+# fall under the target; the macros' widths are rounded up.
 set lane_column [expr {2 * $core_margin_x + $edge_strip + $lane_width + $spine_min}]
-set quadrant_x [expr {max(($own_needed + $lane_area + 4 * $core_margin_x * $quadrant_y - 4 * $core_margin_x ** 2)
-                          / (3 * $quadrant_y - 4 * $core_margin_y),
-                          $lane_column,
-                          ($banks_east + $macro_halo_x + $south_spine + $lane_width + $edge_strip + $core_margin_x) / 2.0,
-                          $banks_east + $macro_halo_x)}]
-set quadrant_x [snap_up $quadrant_x $outline_step_x]
+set target_x    [expr {($own_needed + $lane_area + 4 * $core_margin_x * $quadrant_y - 4 * $core_margin_x ** 2)
+                       / (3 * $quadrant_y - 4 * $core_margin_y)}]
+set macro_x     [expr {max($lane_column,
+                           ($banks_east + $macro_halo_x + $south_spine + $lane_width + $edge_strip + $core_margin_x) / 2.0,
+                           $banks_east + $macro_halo_x)}]
+set quadrant_x  [expr {max([snap_down $target_x $outline_step_x], [snap_up $macro_x $outline_step_x])}]
 
 set die_x    [expr {2 * $quadrant_x}]
 set die_y    [expr {2 * $quadrant_y}]
@@ -76,24 +82,26 @@ puts [format "outline L of %.3f x %.3f um, link quadrant %.3f x %.3f um" $die_x 
 # ============================================================================
 
 # Lanes 0 to 3 stack down from the north core edge, lanes 4 to 7 up from the
-# south one, in abutted pairs. The lanes' outer pins lie in their northern
-# half, so the channel in each stack and the rows beyond it hold the port
-# buffers of every lane. A strip on the outer edge keeps the ports clear of
-# the lanes.
+# south one. The lanes' outer pins lie in their northern half, so a channel
+# with rows lies above lanes 1 and 3 of each stack and holds the port
+# buffers of the lanes on both sides; the middle pair abuts. Every lane
+# stands on the M4 track grid, on which its pins lie. A strip on the outer
+# edge keeps the ports clear of the lanes.
 set west_x  [snap_up [expr {$margin_x + $edge_strip}] $outline_step_x]
 set east_x  [snap_down [expr {$die_x - $margin_x - $edge_strip - $lane_width}] $outline_step_x]
-set north_y [expr {$die_y - $margin_y - $lane_height}]
+set north_y [snap_down [expr {$die_y - $margin_y - $lane_height}] $lane_pin_grid]
+set south_y [snap_up $margin_y $lane_pin_grid]
 
 set lane_y [dict create]
 foreach lane $lanes {
   regexp {(\d+)$} [$lane getName] -> number
   set place [expr {$number % 4}]
-  set y_offset [expr {$place * $lane_height + ($place + 1) / 2 * $lane_channel}]
+  set y_offset [expr {$place * $lane_pitch + ($place + 1) / 2 * ($channel_pitch - $lane_pitch)}]
   if {$number < 4} {
     set y [expr {$north_y - $y_offset}]
     place_macro -macro_name [$lane getName] -location [list $west_x $y] -orientation R0 -exact
   } else {
-    set y [expr {$margin_y + $y_offset}]
+    set y [expr {$south_y + $y_offset}]
     place_macro -macro_name [$lane getName] -location [list $east_x $y] -orientation MY -exact
   }
   $lane setPlacementStatus FIRM

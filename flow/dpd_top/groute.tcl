@@ -17,7 +17,19 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -verbose -congestion_report_file $build_dir/reports/groute.congestion.rpt
+global_route -verbose -congestion_report_file $build_dir/reports/groute.first.congestion.rpt
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Repair on routed wires
+# ============================================================================
+
+# The store's read paths take detours round the banks that placement did
+# not see, so setup is repaired once more on the global routes.
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap -setup_margin $route_setup_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/groute.congestion.rpt
 estimate_parasitics -global_routing
 
 # ============================================================================
@@ -26,5 +38,6 @@ estimate_parasitics -global_routing
 
 report_stage
 report_timing_summary
+report_scene_slacks $build_dir/reports/groute.slack
 write_guides $build_dir/groute.guide
 stage_save

@@ -24,8 +24,12 @@ set lane_view  [open [string map {CORNER slow} [lindex $macro_libs end]]]
 set lane_text  [read $lane_view]
 close $lane_view
 set lane_tree 0.0
-regexp {pin\("?clk_dsp"?\).*?timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
-  $lane_text -> lane_tree
+set clock_pin [string first {pin("clk_dsp")} $lane_text]
+if {$clock_pin < 0} {
+  error "the lane view [lindex $macro_libs end] has no clk_dsp pin"
+}
+set clock_text [string range $lane_text $clock_pin [expr {$clock_pin + 4000}]]
+regexp {max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $clock_text -> lane_tree
 if {$lane_tree == 0.0} {
   foreach mode {func shift} {
     set_mode $mode

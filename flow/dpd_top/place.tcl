@@ -59,6 +59,11 @@ foreach lane [instances_of_master $lane_master] {
 # the way across the banks and a buffer would go round them.
 set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $bank_cells] -filter "direction == output"]]
 
+# clk_scan is a constant in functional mode, so repair would buffer it as a
+# long plain net. It waits for its tree unbuffered.
+set scan_clock_net [[[ord::get_db_block] findBTerm $scan_clock_port] getNet]
+$scan_clock_net setDoNotTouch 1
+
 # ============================================================================
 # First placement and scan chains
 # ============================================================================
@@ -66,13 +71,35 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $bank_cell
 global_placement -skip_io -density $place_density
 stitch_scan_chains $scan_chain_count $scan_in_pattern $scan_out_pattern \
   $scan_enable_port $scan_column $build_dir/reports/scan_chains.txt
-buffer_scan_enable $scan_enable_port $scan_enable_buffer $scan_enable_fanout $scan_column
+buffer_static_net $scan_enable_port $scan_enable_buffer $scan_enable_fanout $scan_enable_span scan_en_buffer
+
+# A lane's scan enable pin loads about 24 fF, so each gets a strong buffer
+# of its own beside the pin.
+foreach lane [instances_of_master $lane_master] {
+  set name  [$lane getName]
+  set iterm [iterm_named $lane $scan_enable_port]
+  insert_buffer -buffer_cell $lane_enable_buffer -load_pins [get_pins $name/$scan_enable_port] \
+    -buffer_name ${name}_scan_en_buffer -net_name ${name}_scan_en_net
+  set buffer [[net_driver [$iterm getNet]] getInst]
+  lassign [pin_location $iterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every switching port meets a buffer alone, also where it only passes to a
+# lane pin.
+buffer_ports
 
 # ============================================================================
 # Timing-driven placement
 # ============================================================================
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -6,7 +6,7 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set repo_dir [file dirname $flow_dir]
 source $flow_dir/scan/swap.tcl
 source $flow_dir/scan/stitch.tcl
-foreach library {views stage floorplan pdn fence scenes clock hold} {
+foreach library {views stage floorplan pdn fence fanout scenes clock hold route finish} {
   source $flow_dir/lib/$library.tcl
 }
 
@@ -40,6 +40,8 @@ set outline_step_x   1.728
 set outline_step_y   2.16
 set edge_strip       4.32
 set lane_channel     4.05
+set lane_pin_grid    0.048
+set lane_gap         0.1
 set macro_step       0.432
 set side_pin_layer   M4
 set end_pin_layer    M5
@@ -48,7 +50,7 @@ set clock_pin_span   4.32
 
 # Repair and port buffering grow the synthesized cell area by this factor
 # up to the end of placement; the outline is sized for the placed area.
-set placement_growth 1.35
+set placement_growth 1.38
 
 set lane_master      dpd_lane
 set bank_master      fakeram_256x128
@@ -63,7 +65,7 @@ set tap_distance     25
 # row piece, and the south-east one a second piece between RAM and lane for
 # the sequencer and the fetch register.
 set min_row_piece    14.0
-set bank_channel     6.48
+set bank_channel     4.32
 set bank_row_gap     4.32
 set logic_band       27.0
 set read_band        12.96
@@ -112,9 +114,21 @@ set place_setup_margin 40
 # Routing
 # ============================================================================
 
-set route_adjustment   0.10
-set fill_cells         {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                        DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# The adjustment is the margin that global routing keeps for the detailed
+# router; at the store's corner a tenth left edges short by one or two
+# tracks that were free.
+set route_adjustment   0.05
+set route_setup_margin 10
+set eco_setup_margin   5
+set eco_hold_margin    5
+set eco_rounds         4
+# Each threshold flavour needs fillers of its own implant.
+set fill_cells         {}
+foreach flavor {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavor
+  }
+}
 
 # ============================================================================
 # Scan
@@ -125,8 +139,10 @@ set scan_in_pattern    scan_in\[%d\]
 set scan_out_pattern   scan_out\[%d\]
 set scan_enable_port   scan_en
 set scan_column        8.64
-set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_buffer BUFx6f_ASAP7_75t_R
 set scan_enable_fanout 24
+set scan_enable_span   60
+set lane_enable_buffer BUFx12f_ASAP7_75t_R
 set scan_exclude       {*stage1_q* *stage2_q*}
 
 # ============================================================================
@@ -141,6 +157,7 @@ set clock_muxes       {u_dsp_clock_mux.u_cell u_tlm_clock_mux.u_cell u_ring_cloc
 set clock_makers      {}
 set ram_clock_pins    {clk}
 set scan_clock_port   clk_scan
+set ram_clock_reach   30
 
 # ============================================================================
 # Hold

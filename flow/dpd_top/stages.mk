@@ -2,16 +2,16 @@
 # stages.mk : layout stages, GDS and pictures of the top
 # ----------------------------------------------------------------------------
 
-$(eval $(call layout_stage,dpd_top,floorplan,$(BUILD)/synth/dpd_top/synth.v constraints/dpd_top.func.sdc))
+$(eval $(call layout_stage,dpd_top,floorplan,$(BUILD)/synth/dpd_top/synth.v constraints/dpd_top.func.sdc $(LANE_VIEWS)))
 $(eval $(call layout_stage,dpd_top,pdn,$(BUILD)/dpd_top/floorplan.odb))
 $(eval $(call layout_stage,dpd_top,place,$(BUILD)/dpd_top/pdn.odb))
 $(eval $(call layout_stage,dpd_top,clock,$(BUILD)/dpd_top/place.odb constraints/dpd_top.shift.sdc))
 $(eval $(call layout_stage,dpd_top,hold,$(BUILD)/dpd_top/clock.odb))
 $(eval $(call layout_stage,dpd_top,groute,$(BUILD)/dpd_top/hold.odb))
 $(eval $(call layout_stage,dpd_top,route,$(BUILD)/dpd_top/groute.odb))
-$(eval $(call layout_stage,dpd_top,final,$(BUILD)/dpd_top/route.odb))
+$(eval $(call layout_stage,dpd_top,eco,$(BUILD)/dpd_top/route.odb))
+$(eval $(call layout_stage,dpd_top,final,$(BUILD)/dpd_top/eco.odb))
 
-$(BUILD)/dpd_top/floorplan.odb: $(LANE_VIEWS)
 
 # ============================================================================
 # GDS
@@ -46,5 +46,23 @@ $(BUILD)/pictures/dpd_top.final.png: $(BUILD)/dpd_top/final.odb flow/lib/picture
 .PHONY: layout-top-final
 layout-top-final: $(BUILD)/dpd_top/final.gds $(BUILD)/pictures/dpd_top.final.png
 
-FLOW_CI_TARGETS += $(BUILD)/dpd_top/final.odb
-FLOW_SIGNOFF_TARGETS_dpd_top := $(BUILD)/dpd_top/final.gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# One session per corner, so that no view takes another corner's delays
+TOP_CORNERS    := slow typical fast
+TOP_VIEWS      := $(BUILD)/dpd_top/dpd_top.lef $(foreach corner,$(TOP_CORNERS),$(BUILD)/dpd_top/dpd_top_$(corner).lib)
+
+$(BUILD)/dpd_top/dpd_top.lef: $(BUILD)/dpd_top/final.odb flow/dpd_top/abstract.tcl
+	@$(PNR_RUN) flow/dpd_top/abstract.tcl > $(BUILD)/dpd_top/abstract.log 2>&1 \
+	  || { tail -20 $(BUILD)/dpd_top/abstract.log; exit 1; }
+
+$(BUILD)/dpd_top/dpd_top_%.lib: $(BUILD)/dpd_top/final.odb flow/dpd_top/views.tcl constraints/dpd_top.func.sdc
+	@LAYOUT_CORNER=$* $(PNR_RUN) flow/dpd_top/views.tcl > $(BUILD)/dpd_top/views_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/dpd_top/views_$*.log; exit 1; }
+
+.PHONY: handoff
+handoff: lane-final $(LANE_VIEWS) $(BUILD)/dpd_top/final.gds $(TOP_VIEWS)
+	@echo "handoff: GDS, LEF, Liberty, netlist and SPEF of both levels in $(BUILD)/dpd_lane and $(BUILD)/dpd_top"

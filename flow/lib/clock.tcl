@@ -104,8 +104,10 @@ proc nearest_instance {x y instances} {
 # Each macro's clock pins get a buffer of their own beside the nearest leaf
 # buffer, fed from the same net, so the macro is clocked with the registers
 # around it and adds no load to their leaf. The buffer stands at the leaf,
-# not at the macro pin, whose row ends short of the supply straps.
-proc hang_on_leaves {iterms root_net prefix} {
+# not at the macro pin, whose row ends short of the supply straps. A pin
+# further than reach (microns, 0 for no limit) from the leaf gets a second
+# buffer at the pin, so that the long wire does not set the pin's slew.
+proc hang_on_leaves {iterms root_net prefix {reach 0}} {
   set block  [ord::get_db_block]
   set leaves [leaf_buffers $root_net]
   if {[llength $leaves] == 0} {
@@ -133,6 +135,21 @@ proc hang_on_leaves {iterms root_net prefix} {
     $buffer setLocation $leaf_x $leaf_y
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s hung on a twin of %s" $inst_name [$leaf getName]]
+
+    set distance [microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
+    if {$reach > 0 && $distance > $reach} {
+      set repeater [odb::dbInst_create $block [$leaf getMaster] ${name}_pin]
+      set pin_net  [odb::dbNet_create $block ${name}_pin_net]
+      $pin_net setSigType CLOCK
+      [iterm_named $repeater A] connect $net
+      [iterm_named $repeater Y] connect $pin_net
+      foreach iterm $pins {
+        $iterm connect $pin_net
+      }
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      puts [format "clock: %s is %.1f um from the leaf and gets a buffer at its pin" $inst_name $distance]
+    }
     incr index
   }
 }
@@ -328,4 +345,38 @@ proc delay_pin_groups {groups cell prefix} {
 
 proc format_offsets {offsets} {
   return [join [lmap {scene value} $offsets { format "%s %+.1f ps" $scene $value }] ", "]
+}
+
+# Nets of the built trees, from the clock ports through buffers, inverters
+# and the named root muxes, down to the pins they clock
+proc clock_tree_nets {ports muxes} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port $ports {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $queue] > 0} {
+    set net   [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master] || [$inst getName] in $muxes} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $seen]
 }

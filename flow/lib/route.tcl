@@ -47,8 +47,8 @@ proc report_scene_slacks {report} {
   set handle [open $report w]
   foreach scene [get_scenes] {
     set name [get_name $scene]
-    set setup [lindex [find_timing_paths -path_delay max -scenes $name] 0]
-    set hold  [lindex [find_timing_paths -path_delay min -scenes $name] 0]
+    set setup [lindex [find_timing_paths -path_delay max -scenes $name -sort_by_slack] 0]
+    set hold  [lindex [find_timing_paths -path_delay min -scenes $name -sort_by_slack] 0]
     set line [format "%-16s setup %8.1f ps  hold %8.1f ps" $name \
       [expr {$setup eq "" ? inf : [get_property $setup slack]}] \
       [expr {$hold eq "" ? inf : [get_property $hold slack]}]]
