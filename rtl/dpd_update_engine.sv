@@ -84,8 +84,12 @@ module dpd_update_engine
     end else begin
       new_field = {saturating_add(store_field[27:14], value_q_q), saturating_add(store_field[13:0], value_i_q)};
     end
-    merged_word                               = store_data;
-    merged_word[GAIN_BITS*tap_q +: GAIN_BITS] = new_field;
+    merged_word = store_data;
+    for (int tap = 0; tap < WORD_BITS / GAIN_BITS; tap++) begin
+      if (tap_q == tap) begin
+        merged_word[GAIN_BITS*tap +: GAIN_BITS] = new_field;
+      end
+    end
   end
 
   // ==========================================================================

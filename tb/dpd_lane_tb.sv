@@ -294,6 +294,11 @@ module dpd_lane_tb;
   logic [2:0] fetch_beam        = '0;
   logic [5:0] fetch_step        = '0;
 
+  // gains that every fetch brings for one entry while fetch_holds is set
+  int         held_entry        = 9;
+  gain_t      held_gains [TAPS];
+  bit         fetch_holds       = 0;
+
   function automatic void request_fetch(logic [2:0] beam, logic [5:0] step, int kind);
     if (fetch_state != FETCH_IDLE) fail("bench: fetch requested while one is pending");
     fetch_beam = beam;
@@ -303,6 +308,22 @@ module dpd_lane_tb;
     fetch_order.shuffle();
     fetch_position = 0;
     fetch_state    = FETCH_WAIT;
+  endfunction
+
+  function automatic void place_entry(int entry, int position);
+    foreach (fetch_order[index])
+      if (fetch_order[index] == entry) begin
+        fetch_order[index]    = fetch_order[position];
+        fetch_order[position] = entry;
+        return;
+      end
+  endfunction
+
+  // The beat of the entry carries the next entry once more, so the fetch
+  // still has 64 beats but leaves that word of the idle half as it was.
+  function automatic void leave_out_entry(int entry);
+    foreach (fetch_order[index])
+      if (fetch_order[index] == entry) fetch_order[index] = (entry + 1) % ENTRIES;
   endfunction
 
   // Inputs without their valid strobe carry noise, so a lane that uses them shows.
@@ -336,6 +357,8 @@ module dpd_lane_tb;
           fch_entry = fetch_order[fetch_position];
           for (int tap = 0; tap < TAPS; tap++)
             fch_data[28*tap +: 28] = random_gain((tap == 0 || fetch_kind != GAINS_NEAR_ONE) ? fetch_kind : GAINS_MODERATE);
+          if (fetch_holds && fch_entry == held_entry)
+            for (int tap = 0; tap < TAPS; tap++) fch_data[28*tap +: 28] = held_gains[tap];
           fetch_position++;
           if (fetch_position == ENTRIES) fetch_state = FETCH_IDLE;
         end
@@ -832,6 +855,12 @@ module dpd_lane_tb;
       send(pack_sample(-(root + 1), 0));
     end
 
+    // closest powers on either side of each boundary
+    for (int entry = 1; entry < ENTRIES; entry++) begin
+      send(boundary_samples[entry][0]);
+      send(boundary_samples[entry][1]);
+    end
+
     // full-scale circle and corners
     for (int step = 0; step < 64; step++)
       send(pack_sample(int'($floor(32767.0 * $cos(step * 0.09817477) + 0.5)),
@@ -976,6 +1005,37 @@ module dpd_lane_tb;
     send(random_sample(), 1, 3'd6);
     expect_tag(0, "tag of a fetch spoilt by a disable");
     traffic(20);
+
+    // A beat still in the boundary register at the reset edge is not
+    // written. Both halves hold the same gains at the held entry, the
+    // interrupted fetch brings other gains for it in that beat, and the
+    // first fetch after the reset leaves the entry out, so the entry must
+    // read the held gains whichever half that fetch fills.
+    reset_lane(RESET_EDGES);
+    schedule_sysref(edge_index + 9);
+    traffic(20);
+    for (int tap = 0; tap < TAPS; tap++) held_gains[tap] = random_gain(GAINS_FULL);
+    fetch_holds = 1;
+    switch_to(3'd1, 6'd0, GAINS_FULL);
+    traffic(20);
+    switch_to(3'd2, 6'd0, GAINS_FULL);
+    traffic(20);
+    fetch_holds       = 0;
+    fetch_gap_percent = 0;
+    request_fetch(3'd3, 6'd0, GAINS_FULL);
+    place_entry(held_entry, 20);
+    while (!(fetch_state == FETCH_BEATS && fetch_position == 20)) idle_slots(1);
+    reset_lane(RESET_EDGES);
+    fetch_gap_percent = 10;
+    schedule_sysref(edge_index + 9);
+    traffic(20);
+    request_fetch(3'd4, 6'd0, GAINS_FULL);
+    leave_out_entry(held_entry);
+    traffic_until_ready();
+    send(random_sample(), 1, 3'd4);
+    expect_tag(1, "tag after a fetch that left an entry out");
+    repeat (3 * TAPS) send(sample_on_entry(held_entry));
+    traffic(20);
     finish_run();
   endtask
 
@@ -1028,6 +1088,7 @@ module dpd_lane_tb;
     phase = new(LANE_LINK_OFFSET);
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (worked_value_errors() != 0) fail("reference package fails its worked values");
+    if (find_boundary_samples() != 0) fail("reference package finds wrong boundary samples");
     @(negedge clk_dsp);
     judging = 1;
     case (test_name)

@@ -117,6 +117,52 @@ package dpd_ref_pkg;
   endfunction
 
   // ==========================================================================
+  // Samples beside the envelope boundaries
+  // ==========================================================================
+  // Element [e][0] has the largest power below e << 24 and element [e][1]
+  // the smallest at or above it, so an index off by a carry shows at once.
+  logic [31:0] boundary_samples [ENTRIES][2];
+
+  // returns the number of samples that miss their side
+  function automatic int find_boundary_samples();
+    int errors;
+    errors = 0;
+    for (int entry = 1; entry < ENTRIES; entry++) begin
+      for (int side = 0; side < 2; side++) begin
+        longint target;
+        longint best_gap;
+        longint value_i;
+        longint value_q;
+        longint rest;
+        longint gap;
+        target   = longint'(entry) << 24;
+        best_gap = longint'(1) << 40;
+        value_i  = longint'($sqrt(real'(target) / 2.0));
+        while (value_i * value_i < target && value_i <= 32767 && best_gap > 2) begin
+          rest    = target - value_i * value_i - ((side == 0) ? 1 : 0);
+          value_q = longint'($floor($sqrt(real'(rest))));
+          while (value_q * value_q > rest) value_q--;
+          while ((value_q + 1) * (value_q + 1) <= rest) value_q++;
+          if (side == 1 && value_q * value_q < rest) value_q++;
+          gap = (side == 0) ? target - (value_i * value_i + value_q * value_q)
+                            : value_i * value_i + value_q * value_q - target;
+          if (value_q <= 32767 && gap < best_gap) begin
+            best_gap = gap;
+            boundary_samples[entry][side] = {value_q[15:0], value_i[15:0]};
+          end
+          value_i++;
+        end
+        if (envelope_index(boundary_samples[entry][side][15:0], boundary_samples[entry][side][31:16])
+            != 6'(entry - 1 + side))
+          errors++;
+      end
+    end
+    boundary_samples[0][0] = '0;
+    boundary_samples[0][1] = '0;
+    return errors;
+  endfunction
+
+  // ==========================================================================
   // Worked values
   // ==========================================================================
 

@@ -206,6 +206,23 @@ package dpd_top_env_pkg;
     end
   endfunction
 
+  // A dwell of samples on both sides of the envelope boundaries, turned
+  // through all four quadrants, starting beside boundary first + 1.
+  function automatic void offer_boundary_dwell(int lane, int beam, int length, int first);
+    logic [31:0]        sample;
+    logic signed [15:0] part_i;
+    logic signed [15:0] part_q;
+    for (int n = 0; n < length * loop_scale; n++) begin
+      sample = dpd_ref_pkg::boundary_samples[1 + (first + n / 2) % 63][n % 2];
+      part_i = sample[15:0];
+      part_q = sample[31:16];
+      if ((n / 2) % 2 == 1) part_i = -part_i;
+      if ((n / 4) % 2 == 1) part_q = -part_q;
+      if ((n / 8) % 2 == 1) {part_i, part_q} = {part_q, part_i};
+      offer_sample(lane, {part_q, part_i}, n == 0 ? {1'b1, 3'(beam)} : 4'h0);
+    end
+  endfunction
+
   // Offers not yet taken are dropped; the one on the port stays there until
   // its edge has passed.
   function automatic void withdraw_lane(int lane);

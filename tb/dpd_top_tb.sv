@@ -22,14 +22,18 @@ module dpd_top_tb;
   logic clk_tlm  = 0;
   logic clk_ring = 0;
   logic clk_scan = 0;
-  bit   dsp_running = 1;
-  bit   tlm_running = 1;
+  bit   dsp_running  = 1;
+  bit   tlm_running  = 1;
+  bit   ring_running = 1;
+
+  // level at which a stopped clock rests
+  bit   clocks_rest  = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7092;
     forever begin
       #(period_ns / 2);
-      if (dsp_running || clk_dsp) clk_dsp = ~clk_dsp;
+      if (dsp_running || clk_dsp != clocks_rest) clk_dsp = ~clk_dsp;
     end
   end
 
@@ -37,13 +41,16 @@ module dpd_top_tb;
     #0.3331;
     forever begin
       #(TLM_PERIOD_NS / 2);
-      if (tlm_running || clk_tlm) clk_tlm = ~clk_tlm;
+      if (tlm_running || clk_tlm != clocks_rest) clk_tlm = ~clk_tlm;
     end
   end
 
   initial begin
     #1.77715;
-    forever #(RING_PERIOD_NS / 2) clk_ring = ~clk_ring;
+    forever begin
+      #(RING_PERIOD_NS / 2);
+      if (ring_running || clk_ring != clocks_rest) clk_ring = ~clk_ring;
+    end
   end
 
   initial begin
@@ -61,6 +68,7 @@ module dpd_top_tb;
   logic        rst_tlm_n  = 0;
   logic        rst_ring_n = 0;
   logic        sysref     = 0;
+  logic        scan_mode  = 0;
 
   logic [7:0]  sin_tvalid;
   logic [7:0]  sin_tready;
@@ -111,7 +119,7 @@ module dpd_top_tb;
     .ring_out_data (ring_out_data),
     .ring_out_frame(ring_out_frame),
     .clk_scan      (clk_scan),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_en       (1'b0),
     .scan_in       (80'b0),
     .scan_out      (scan_out)
@@ -135,8 +143,13 @@ module dpd_top_tb;
     );
   end
 
+  // In shift mode the ring and telemetry agents follow clk_scan, as every
+  // domain of the design does.
+  wire ring_agent_clock = scan_mode ? clk_scan : clk_ring;
+  wire tlm_agent_clock  = scan_mode ? clk_scan : clk_tlm;
+
   dpd_top_ring_agent u_ring (
-    .clk_ring      (clk_ring),
+    .clk_ring      (ring_agent_clock),
     .rst_ring_n    (rst_ring_n),
     .ring_in_data  (ring_in_data),
     .ring_in_frame (ring_in_frame),
@@ -145,7 +158,7 @@ module dpd_top_tb;
   );
 
   dpd_top_tlm_agent u_tlm (
-    .clk_tlm   (clk_tlm),
+    .clk_tlm   (tlm_agent_clock),
     .rst_tlm_n (rst_tlm_n),
     .rst_dsp_n (rst_dsp_n),
     .tlm_tvalid(tlm_tvalid),
@@ -314,6 +327,44 @@ module dpd_top_tb;
       lane_refused[lane]  = 0;
       u_ring.expect_register(16'(REG_LANE_STATUS + lane),
                              {23'b0, 1'b1, 5'b0, 3'(lane_refused_beam[lane])}, 32'h0000_0107);
+    end
+  endtask
+
+  task automatic check_lane_ready(logic [7:0] bits);
+    for (int lane = 0; lane < 8; lane++)
+      u_ring.expect_register(16'(REG_LANE_STATUS + lane), {23'b0, bits[lane], 8'b0}, 32'h0000_0100);
+  endtask
+
+  // Packets go out back to back and are answered in turn. A refused write
+  // is made again on its own.
+  task automatic write_words(logic [15:0] addresses [$], logic [31:0] words [$]);
+    int           packets [$];
+    ring_status_t status;
+    logic [31:0]  data;
+    foreach (addresses[index])
+      packets.push_back(u_ring.push_packet(NODE_ADDRESS, 1, addresses[index], words[index], 0));
+    foreach (packets[index]) begin
+      u_ring.wait_answer(packets[index], status, data);
+      if (status != RING_DONE) begin
+        u_ring.write_register(addresses[index], words[index]);
+      end else if (addresses[index] >= REG_SCHEDULE && addresses[index] < REG_STORE) begin
+        schedule_word[(addresses[index] - REG_SCHEDULE) >> 8][addresses[index][7:0]]  = words[index];
+        schedule_known[(addresses[index] - REG_SCHEDULE) >> 8][addresses[index][7:0]] = 1;
+      end
+    end
+  endtask
+
+  task automatic expect_words(logic [15:0] addresses [$], logic [31:0] words [$]);
+    int           packets [$];
+    ring_status_t status;
+    logic [31:0]  data;
+    foreach (addresses[index])
+      packets.push_back(u_ring.push_packet(NODE_ADDRESS, 0, addresses[index], $urandom, 0));
+    foreach (packets[index]) begin
+      u_ring.wait_answer(packets[index], status, data);
+      if (status != RING_DONE) u_ring.read_register(addresses[index], data);
+      if (data !== words[index])
+        fail($sformatf("ring: register %h reads %h, expected %h", addresses[index], data, words[index]));
     end
   endtask
 
@@ -491,6 +542,7 @@ module dpd_top_tb;
     wait_offers();
     dsp_cycles(200);
     check_lane_registers();
+    search_after_refusals();
   endtask
 
   // ==========================================================================
@@ -855,6 +907,7 @@ module dpd_top_tb;
     $display("FIGURE link_latency_cycles %0d", latency);
     u_ring.expect_register(REG_PHASE_ERROR, 32'h0);
     check_lane_registers();
+    shift_mode_check();
   endtask
 
   // ==========================================================================
@@ -1074,6 +1127,27 @@ module dpd_top_tb;
     check_store(41, 7, 0);
     u_ring.expect_register(REG_TLM_COUNT, 1);
     check_lane_registers();
+
+    // With clk_dsp stopped, a burst of 18 reports must close the port after
+    // 16 and land once each later. Report n adds n + 1 to its field, and the
+    // four bursts start at read pointer positions two apart.
+    for (int part = 0; part < 4; part++) u_tlm.send(make_report(1, 42, part, 1, 0, 0));
+    settle_reports();
+    for (int part = 0; part < 4; part++) begin
+      @(negedge clk_dsp);
+      dsp_running = 0;
+      start_count = u_tlm.accepted;
+      for (int report = 0; report < 18; report++)
+        u_tlm.send(make_report(0, 42, part, 1, report + 1, -(report + 1) * (part + 1)));
+      tlm_cycles(40);
+      if (u_tlm.accepted - start_count != 16 || tlm_tready !== 1'b0)
+        fail($sformatf("telemetry: %0d reports taken with clk_dsp stopped, tlm_tready %b",
+                       u_tlm.accepted - start_count, tlm_tready));
+      dsp_running = 1;
+      settle_reports();
+    end
+    for (int part = 0; part < 4; part++) check_store(42, part, 1);
+    u_ring.expect_register(REG_TLM_COUNT, 4 + 4 * 18);
   endtask
 
   // ==========================================================================
@@ -1222,6 +1296,150 @@ module dpd_top_tb;
   endtask
 
   // ==========================================================================
+  // Searches after refusals
+  // ==========================================================================
+  // Every lane runs a 36-entry schedule with beam 7 only in its last entry,
+  // so a refusal of beam 7 after entry 2 searches 32 entries in vain and
+  // fetches entry 2 again, and a refusal of a beam three entries on fetches
+  // the entry after it.
+  // The samples lie on both sides of every envelope boundary.
+  task automatic search_after_refusals();
+    localparam int LENGTH = 36;
+    logic [15:0]   addresses [$];
+    logic [31:0]   words [$];
+    longint        origin;
+    int            tags [$];
+
+    for (int set = 0; set < 3; set++) load_set(set + 8, 64, set % 2);
+
+    // a schedule word reads back whole, bits outside its fields included
+    for (int lane = 0; lane < 8; lane++) begin
+      addresses.push_back(schedule_address(lane, 200));
+      words.push_back($urandom);
+      addresses.push_back(schedule_address(lane, 201));
+      words.push_back(~words[$]);
+    end
+    write_words(addresses, words);
+    expect_words(addresses, words);
+
+    addresses.delete();
+    words.delete();
+    for (int lane = 0; lane < 8; lane++)
+      for (int entry = 0; entry < LENGTH; entry++) begin
+        addresses.push_back(schedule_address(lane, entry));
+        words.push_back(make_entry(8 + (lane + entry) % 3, (entry == LENGTH - 1) ? 7 : (lane + entry) % 7,
+                                   4 * (entry % 3), entry == LENGTH - 1));
+      end
+    write_words(addresses, words);
+    settle_reports();
+    restart_dsp();
+
+    // beams of entries 0 and 1, beam 7, entry 2 fetched again, the beam of
+    // entry 5 while entry 3 waits, then entries 6 and 7
+    for (int lane = 0; lane < 8; lane++) begin
+      tags = '{(lane + 0) % 7, (lane + 1) % 7, 7, (lane + 2) % 7, (lane + 5) % 7, (lane + 6) % 7, lane % 7};
+      foreach (tags[dwell]) offer_boundary_dwell(lane, tags[dwell], 200, 9 * lane + 31 * dwell);
+    end
+    lock_lanes(origin);
+    wait_offers();
+    dsp_cycles(200);
+    check_lane_registers();
+
+    // ready bits of lanes whose numbers differ in one bit
+    write_lane_enable(8'h69);
+    dsp_cycles(20);
+    check_lane_ready(8'h69);
+    write_lane_enable(8'h96);
+    dsp_cycles(300);
+    check_lane_ready(8'h96);
+  endtask
+
+  // ==========================================================================
+  // Shift mode
+  // ==========================================================================
+  // The functional clocks stand still, so the design resets, takes its
+  // SYSREF phase, forwards ring bytes and applies a report only if every
+  // domain root selects clk_scan. They rest high, because a multiplexer that
+  // let them through in either polarity then leaves its domain without
+  // edges. The agents change over while clk_scan is low, and the clocks
+  // come back low, so the agents see no extra rising edge.
+  task automatic scan_cycles(int count);
+    repeat (count) @(negedge clk_scan);
+  endtask
+
+  task automatic shift_mode_check();
+    int limit;
+
+    rst_dsp_n  = 0;
+    rst_tlm_n  = 0;
+    rst_ring_n = 0;
+    for (int lane = 0; lane < 8; lane++) withdraw_lane(lane);
+    u_tlm.withdraw();
+    clocks_rest  = 1;
+    dsp_running  = 0;
+    tlm_running  = 0;
+    ring_running = 0;
+    wait (clk_dsp && clk_tlm && clk_ring);
+    scan_cycles(1);
+    scan_mode = 1;
+    scan_cycles(10);
+    rst_ring_n = 1;
+    rst_tlm_n  = 1;
+    rst_dsp_n  = 1;
+    limit = 0;
+    while (tlm_tready !== 1'b1 && limit < 50) begin
+      scan_cycles(1);
+      limit++;
+    end
+    if (limit == 50) fail("shift mode: tlm_tready did not rise after reset");
+
+    // SYSREF phase of every lane, none before it
+    if (sin_tready !== 8'h00) fail($sformatf("shift mode: sin_tready %b before SYSREF", sin_tready));
+    sysref = 1;
+    scan_cycles(4);
+    sysref = 0;
+    limit = 0;
+    while (sin_tready !== 8'hFF && limit < 40) begin
+      scan_cycles(1);
+      limit++;
+    end
+    if (limit == 40) fail($sformatf("shift mode: sin_tready %b after SYSREF", sin_tready));
+
+    // every link clock is clk_scan
+    repeat (8) begin
+      @(posedge clk_scan);
+      #1;
+      if (sout_clk !== 8'hFF) fail($sformatf("shift mode: sout_clk %b while clk_scan is high", sout_clk));
+      @(negedge clk_scan);
+      #1;
+      if (sout_clk !== 8'h00) fail($sformatf("shift mode: sout_clk %b while clk_scan is low", sout_clk));
+    end
+
+    // ring bytes for another node pass through on clk_scan
+    void'(u_ring.push_packet(8'h5C, 1, REG_LANE_ENABLE, 32'h0, 4));
+    u_ring.wait_idle();
+
+    // A report reaches the store on clk_scan. A ring read needs the faster
+    // clk_dsp to answer in time, so the store is read back after a return
+    // to the functional mode, through a reset that leaves the store as it is.
+    u_tlm.send(make_report(1, 9, 17, 2, 1234, -567));
+    u_tlm.wait_idle();
+    scan_cycles(40);
+    rst_dsp_n   = 0;
+    clocks_rest = 0;
+    wait (!clk_dsp && !clk_tlm && !clk_ring);
+    scan_cycles(1);
+    scan_mode    = 0;
+    dsp_running  = 1;
+    tlm_running  = 1;
+    ring_running = 1;
+    dsp_cycles(10);
+    release_dsp_reset();
+    wait_tlm_ready();
+    check_store(9, 17, 2);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -1231,9 +1449,10 @@ module dpd_top_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("test %s, clk_dsp period %0.4f ns, %0d taps", test, period_ns, TAPS);
     if (dpd_ref_pkg::worked_value_errors() != 0) fail("reference model fails its worked values");
+    if (dpd_ref_pkg::find_boundary_samples() != 0) fail("reference model finds wrong boundary samples");
     case (test)
       "workload":    begin watchdog_us = 40; test_workload();    end
-      "switching":   begin watchdog_us = 40; test_switching();   end
+      "switching":   begin watchdog_us = 80; test_switching();   end
       "update":      begin watchdog_us = 40; test_update();      end
       "ring":        begin watchdog_us = 60; test_ring();        end
       "sysref":      begin watchdog_us = 40; test_sysref();      end
