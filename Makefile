@@ -116,7 +116,7 @@ sim-%: FORCE
 # ============================================================================
 # Sign-off runs
 # ============================================================================
-BENCH_CHECKS   ?= lock,design,bench
+BENCH_CHECKS   ?= lock,design,bench,mutants,coverage
 
 bench: $(addprefix bench-,$(LEVELS))
 bench-%: FORCE
@@ -184,13 +184,14 @@ signoff:
 	$(MAKE) check || failed=1; \
 	exit $$failed
 
+# Unit tests of the bit-exact reference model
 model:
-	@echo "model: no protocol models"
+	@python3 model/test_dpd_model.py
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
-CI_STEPS       := bench synth ci-flow early equiv check ci-floorplan
+CI_STEPS       := model bench synth ci-flow early equiv check ci-floorplan
 
 # The layout runs as far as it goes; a step that the flow lacks fails.
 ci-flow:
