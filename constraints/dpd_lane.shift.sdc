@@ -55,12 +55,28 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival clk_scan]
 
 # ============================================================================
-# Every port (clk_scan)
+# Tester inputs (clk_scan, falling edge)
 # ============================================================================
 
-set shift_in [get_ports {sin_tvalid sin_tdata[*] sin_tuser[*] fch_* kctl_* sysref rst_dsp_n scan_in[*]}]
-set_input_delay  {*}$scan -max 3200 $shift_in
-set_input_delay  {*}$scan -min -100 $shift_in
+# The tester drives the chain and sample inputs from the falling edge of
+# clk_scan, half a shift period away from the edge that captures them, so
+# their budget counts from that edge.
+set tester_in [get_ports {sin_tvalid sin_tdata[*] sin_tuser[*] scan_in[*]}]
+set_input_delay  {*}$scan -clock_fall -max 3200 $tester_in
+set_input_delay  {*}$scan -clock_fall -min -100 $tester_in
+
+# ============================================================================
+# Spine inputs (clk_scan)
+# ============================================================================
+
+# The top's spine registers shift on the rising edge, as the lane's do.
+set spine_in [get_ports {fch_* kctl_* sysref rst_dsp_n}]
+set_input_delay  {*}$scan -max 3200 $spine_in
+set_input_delay  {*}$scan -min -100 $spine_in
+
+# ============================================================================
+# Outputs (clk_scan)
+# ============================================================================
 
 set shift_out [get_ports {sin_tready kst_* sout_data[*] sout_valid scan_out[*]}]
 set_output_delay {*}$scan -max 3200 $shift_out

@@ -93,7 +93,7 @@ estimate_parasitics -placement
 set hold_report $build_dir/reports/clock.hold
 file delete $hold_report
 foreach cause $hold_causes {
-  hold_pass $cause $hold_margin {func shift} $hold_report
+  lane_hold_pass $cause $hold_margin {func shift} $hold_report
   detailed_placement
   estimate_parasitics -placement
 }
@@ -104,7 +104,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 foreach cause $hold_causes {
-  hold_pass $cause $hold_margin {func shift} $hold_report
+  lane_hold_pass $cause $hold_margin {func shift} $hold_report
   detailed_placement
   estimate_parasitics -placement
 }

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 stage_begin final
-stage_load_scenes route
+stage_load_scenes eco
 
 check_placement
 report_stage

@@ -36,7 +36,8 @@ buffer_scan_enable $scan_enable_port $scan_enable_buffer $scan_enable_fanout $sc
 
 # Every switching port meets a buffer alone. The functional constraints hold
 # clk_scan at 0, so its buffer is inserted by hand.
-buffer_ports
+buffer_ports -inputs -buffer_cell $input_buffer_cell
+buffer_ports -outputs
 insert_buffer -net $scan_clock_port -buffer_cell $scan_clock_buffer \
   -buffer_name ${scan_clock_port}_buffer -net_name ${scan_clock_port}_buffered
 

@@ -17,7 +17,7 @@ set_dont_use $dont_use_cells
 
 route_globally $build_dir/reports/route.congestion.rpt
 estimate_parasitics -global_routing
-report_scene_slacks $build_dir/reports/route.global.slack
+report_lane_slacks $build_dir/reports/route.global.slack
 
 route_in_detail $build_dir/reports/route.drc
 check_antennas -report_file $build_dir/reports/route.antenna
@@ -37,5 +37,5 @@ stage_save
 write_verilog $build_dir/route.v
 
 extract_routed $extraction_rules $build_dir/route.spef
-report_scene_slacks $build_dir/reports/route.slack
+report_lane_slacks $build_dir/reports/route.slack
 report_timing_summary

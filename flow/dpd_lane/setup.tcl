@@ -4,7 +4,7 @@
 
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set repo_dir [file dirname $flow_dir]
-foreach library {views stage floorplan pdn scenes clock hold route finish} {
+foreach library {views stage floorplan pdn scenes clock hold lane_repair route finish} {
   source $flow_dir/lib/$library.tcl
 }
 source $flow_dir/scan/swap.tcl
@@ -72,6 +72,10 @@ set signal_layers      M2-M6
 set clock_layers       M4-M6
 set place_density      0.72
 
+# Input ports get SLVT buffers, whose delay changes least between the slow
+# and the fast corner, since their hold windows are narrow.
+set input_buffer_cell  BUFx2_ASAP7_75t_SL
+
 # The strip along the west pins keeps room for the delay cells of the port
 # and scan-input hold windows.
 set west_strip_width   8.0
@@ -111,8 +115,28 @@ set hold_margin        10
 set hold_cells_barred  {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
 set hold_cells_freed   {HB*xp67_ASAP7_75t_L}
 set hold_branch_buffer BUFx2_ASAP7_75t_L
-set hold_causes        {crossing port macro shift tree}
+set hold_causes        {crossing port scan_data macro shift tree}
 set scan_modes         {shift}
+
+# Port windows are narrow, so their passes pad with SLVT delay cells alone,
+# whose delay changes least between the slow and the fast corner. Scan
+# inputs count as shift ends in either mode, so that pass takes them too.
+set narrow_causes       {port scan_data shift}
+set narrow_cells_barred {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
+set narrow_cells_freed  {HB*xp67_ASAP7_75t_SL}
+set branch_hold_cells   {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+
+# Routed repair leaves hold 5 ps in hand at every corner, since flat timing
+# at the top reads hold inside the lane 4 to 6 ps worse. Ends whose window
+# is narrower keep 3 ps, since sign-off reads the port windows 2 to 3 ps
+# narrower on each side than the flow does.
+set routed_hold_margin  5
+set narrow_hold_margin  3
+
+# Routed repair reads the nets it adds as bare wire, so it keeps 6 ps of
+# setup in hand and runs a second round on the extracted result.
+set routed_setup_margin 6
+set eco_rounds          2
 
 # ============================================================================
 # Routing and fill

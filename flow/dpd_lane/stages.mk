@@ -8,9 +8,10 @@ $(eval $(call layout_stage,dpd_lane,place,$(BUILD)/dpd_lane/pdn.odb))
 
 $(eval $(call layout_stage,dpd_lane,clock,$(BUILD)/dpd_lane/place.odb constraints/dpd_lane.shift.sdc))
 $(eval $(call layout_stage,dpd_lane,route,$(BUILD)/dpd_lane/clock.odb))
+$(eval $(call layout_stage,dpd_lane,eco,$(BUILD)/dpd_lane/route.odb))
 
 # The finish stage saves the layout for sign-off as final
-$(BUILD)/dpd_lane/final.odb: flow/dpd_lane/finish.tcl flow/dpd_lane/setup.tcl $(LAYOUT_LIBRARY) $(BUILD)/dpd_lane/route.odb
+$(BUILD)/dpd_lane/final.odb: flow/dpd_lane/finish.tcl flow/dpd_lane/setup.tcl $(LAYOUT_LIBRARY) $(BUILD)/dpd_lane/eco.odb
 	@echo "layout dpd_lane: finish"
 	@$(PNR_RUN) flow/dpd_lane/finish.tcl > $(BUILD)/dpd_lane/finish.log 2>&1 \
 	  || { tail -20 $(BUILD)/dpd_lane/finish.log; exit 1; }

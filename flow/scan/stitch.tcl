@@ -5,6 +5,7 @@
 set lockup_master      DLLx1_ASAP7_75t_R
 set port_buffer_master BUFx2_ASAP7_75t_R
 set clock_pass_cells   {BUF* HB* INV* CKINV* ICG*}
+set sync_first_stage   {*stage1_q*}
 
 proc iterm_named {inst pin} {
   set iterm [$inst findITerm $pin]
@@ -66,23 +67,6 @@ proc scan_flops {} {
     }
   }
   return $flops
-}
-
-# Serpentine over columns: up in even columns, down in odd ones.
-proc serpentine_order {flops column_width} {
-  set column_dbu [dbu $column_width]
-  set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set column [expr {$x / $column_dbu}]
-    set key_y [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $key_y $x [$inst getName] $inst]
-  }
-  set order {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $keyed]]]] {
-    lappend order [lindex $entry 4]
-  }
-  return $order
 }
 
 proc port_net {port_name} {
@@ -162,31 +146,228 @@ proc add_port_buffer {chain last_inst net} {
   return [output_net [iterm_named $buffer Y] scan_out_net_$chain]
 }
 
-proc stitch_scan_chains {chain_count in_pattern out_pattern enable_port column_width report_file} {
-  set flops [scan_flops]
-  if {[llength $flops] == 0} {
-    error "no scan flops to stitch"
-  }
+# ============================================================================
+# Chain order
+# ============================================================================
 
-  # Domains go smallest first, each in serpentine order, so that every chain
-  # ends in the main domain and no scan output is launched by an
-  # asynchronous clock in the functional mode.
-  set domains [dict create]
-  foreach inst $flops {
-    dict lappend domains [clock_root $inst] $inst
+proc port_point {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if {$bterm eq "NULL"} {
+    error "port $port_name is missing"
   }
-  set sizes {}
-  dict for {root members} $domains {
-    lappend sizes [list $root [llength $members]]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inst_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The die edge nearest to the scan pins
+proc pin_edge {points} {
+  set die [[ord::get_db_block] getDieArea]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $points]}]
+  set y [expr {$sum_y / [llength $points]}]
+  set gaps [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+                 south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+  set best west
+  foreach {edge gap} $gaps {
+    if {$gap < [dict get $gaps $best]} {
+      set best $edge
+    }
+  }
+  return $best
+}
+
+# A point as {depth along}: its distance from the pin edge and its place
+# along that edge.
+proc edge_frame {edge point} {
+  set die [[ord::get_db_block] getDieArea]
+  lassign $point x y
+  switch $edge {
+    west    { return [list [expr {$x - [$die xMin]}] $y] }
+    east    { return [list [expr {[$die xMax] - $x}] $y] }
+    south   { return [list [expr {$y - [$die yMin]}] $x] }
+    default { return [list [expr {[$die yMax] - $y}] $x] }
+  }
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The flop nearest to a point, among candidates that no filter pattern names
+proc nearest_flop {point candidates avoid} {
+  set best NULL
+  set best_distance inf
+  foreach inst $candidates {
+    if {[excluded_from_scan [$inst getName] $avoid]} {
+      continue
+    }
+    set distance [manhattan $point [inst_point $inst]]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "no flop is left to start or end a chain near [lmap value $point { expr {$value / 1000.0} }]"
+  }
+  return $best
+}
+
+# Serpentine over columns of the given width, counted away from the pin edge
+proc serpentine_from_edge {flops edge column_width} {
+  set column_dbu [dbu $column_width]
+  set keyed {}
+  foreach inst $flops {
+    lassign [edge_frame $edge [inst_point $inst]] depth along
+    set column [expr {int($depth) / $column_dbu}]
+    set key_along [expr {$column % 2 ? -$along : $along}]
+    lappend keyed [list $column $key_along [$inst getName] $inst]
   }
   set order {}
-  set domain_of [dict create]
-  foreach entry [lsort -integer -increasing -index 1 [lsort -index 0 $sizes]] {
-    set root [lindex $entry 0]
-    foreach inst [serpentine_order [dict get $domains $root] $column_width] {
-      lappend order $inst
-      dict set domain_of [$inst getName] $root
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+    lappend order [lindex $entry 3]
+  }
+  return $order
+}
+
+# A band runs away from the pin edge in the half on the scan input's side
+# and comes back in the other, so that it begins and ends at that edge.
+# Flops of other domains go between the two halves, each domain in one
+# piece, so that the band changes domain as seldom as it can and ends in the
+# main one.
+proc band_order {members domain_of main edge column_width outbound_high} {
+  set main_members {}
+  set others [dict create]
+  foreach inst $members {
+    set root [dict get $domain_of [$inst getName]]
+    if {$root eq $main} {
+      lappend main_members $inst
+    } else {
+      dict lappend others $root $inst
     }
+  }
+  set alongs [lsort -real [lmap inst $main_members { lindex [edge_frame $edge [inst_point $inst]] 1 }]]
+  set middle [expr {[llength $alongs] ? [lindex $alongs [expr {[llength $alongs] / 2}]] : 0}]
+  set out_half {}
+  set back_half {}
+  foreach inst $main_members {
+    set along [lindex [edge_frame $edge [inst_point $inst]] 1]
+    if {($along >= $middle) == $outbound_high} {
+      lappend out_half $inst
+    } else {
+      lappend back_half $inst
+    }
+  }
+  set order [serpentine_from_edge $out_half $edge $column_width]
+  foreach root [lsort [dict keys $others]] {
+    lappend order {*}[lreverse [serpentine_from_edge [dict get $others $root] $edge $column_width]]
+  }
+  lappend order {*}[lreverse [serpentine_from_edge $back_half $edge $column_width]]
+  return $order
+}
+
+# ============================================================================
+# Chains
+# ============================================================================
+
+# Each chain starts on the main-domain flop nearest its scan input and ends
+# on the one nearest its scan output, which is never a synchronizer's first
+# stage. Between them it takes a band of the flops, stacked along the pin
+# edge in the order of the chains' pins.
+proc stitch_scan_chains {chain_count in_pattern out_pattern enable_port column_width report_file} {
+  global sync_first_stage
+  set flops [scan_flops]
+  if {[llength $flops] < 2 * $chain_count} {
+    error "[llength $flops] scan flops are too few for $chain_count chains"
+  }
+
+  # domains, the largest being the main one
+  set domains [dict create]
+  set domain_of [dict create]
+  foreach inst $flops {
+    set root [clock_root $inst]
+    dict lappend domains $root $inst
+    dict set domain_of [$inst getName] $root
+  }
+  set main ""
+  dict for {root members} $domains {
+    if {$main eq "" || [llength $members] > [llength [dict get $domains $main]]} {
+      set main $root
+    }
+  }
+
+  # pins and their edge
+  set in_points  {}
+  set out_points {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend in_points  [port_point [format $in_pattern $chain]]
+    lappend out_points [port_point [format $out_pattern $chain]]
+  }
+  set edge [pin_edge [concat $in_points $out_points]]
+
+  # first and last flops beside the pins
+  set free [dict create]
+  foreach inst [dict get $domains $main] {
+    dict set free [$inst getName] $inst
+  }
+  set heads {}
+  set tails {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set head [nearest_flop [lindex $in_points $chain] [dict values $free] {}]
+    dict unset free [$head getName]
+    lappend heads $head
+  }
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set tail [nearest_flop [lindex $out_points $chain] [dict values $free] $sync_first_stage]
+    dict unset free [$tail getName]
+    lappend tails $tail
+  }
+  set ends [dict create]
+  foreach inst [concat $heads $tails] {
+    dict set ends [$inst getName] 1
+  }
+
+  # chains of equal length, the first ones one longer where needed
+  set total  [llength $flops]
+  set base   [expr {$total / $chain_count}]
+  set extra  [expr {$total % $chain_count}]
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend lengths [expr {$base + ($chain < $extra ? 1 : 0)}]
+  }
+
+  # bands along the pin edge, handed out in the order of the chains' pins
+  set keyed {}
+  foreach inst $flops {
+    if {![dict exists $ends [$inst getName]]} {
+      lappend keyed [list [lindex [edge_frame $edge [inst_point $inst]] 1] [$inst getName] $inst]
+    }
+  }
+  set band_flops [lmap entry [lsort -real -decreasing -index 0 [lsort -index 1 $keyed]] { lindex $entry 2 }]
+  set pin_keys {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set along [expr {([lindex [edge_frame $edge [lindex $in_points $chain]] 1] \
+                    + [lindex [edge_frame $edge [lindex $out_points $chain]] 1]) / 2.0}]
+    lappend pin_keys [list $along $chain]
+  }
+  set bands [dict create]
+  set start 0
+  foreach entry [lsort -real -decreasing -index 0 [lsort -integer -index 1 $pin_keys]] {
+    set chain [lindex $entry 1]
+    set size  [expr {[lindex $lengths $chain] - 2}]
+    dict set bands $chain [lrange $band_flops $start [expr {$start + $size - 1}]]
+    set start [expr {$start + $size}]
   }
 
   # enable
@@ -195,17 +376,15 @@ proc stitch_scan_chains {chain_count in_pattern out_pattern enable_port column_w
     [iterm_named $inst SE] connect $enable_net
   }
 
-  # chains of equal length, the first ones one longer where needed
-  set total  [llength $order]
-  set base   [expr {$total / $chain_count}]
-  set extra  [expr {$total % $chain_count}]
   set handle [open $report_file w]
-  set start  0
   set lockups 0
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-    set members [lrange $order $start [expr {$start + $length - 1}]]
-    set start [expr {$start + $length}]
+    set head [lindex $heads $chain]
+    set tail [lindex $tails $chain]
+    set outbound_high [expr {[lindex [edge_frame $edge [lindex $in_points $chain]] 1] \
+                             >= [lindex [edge_frame $edge [lindex $out_points $chain]] 1]}]
+    set members [concat [list $head] \
+      [band_order [dict get $bands $chain] $domain_of $main $edge $column_width $outbound_high] [list $tail]]
 
     set previous_net [port_net [format $in_pattern $chain]]
     set previous_inst NULL
@@ -224,23 +403,22 @@ proc stitch_scan_chains {chain_count in_pattern out_pattern enable_port column_w
     }
 
     set out_bterm [[ord::get_db_block] findBTerm [format $out_pattern $chain]]
-    if {$out_bterm eq "NULL"} {
-      close $handle
-      error "port [format $out_pattern $chain] is missing"
-    }
     release_port $out_bterm
     if {[llength [$previous_net getBTerms]] > 0} {
       set previous_net [add_port_buffer $chain $previous_inst $previous_net]
     }
     $out_bterm connect $previous_net
-    puts $handle "chain $chain length $length"
+    puts $handle [format "chain %d length %d head %.1f um tail %.1f um" $chain [llength $members] \
+      [expr {[manhattan [lindex $in_points $chain] [inst_point $head]] / 1000.0}] \
+      [expr {[manhattan [lindex $out_points $chain] [inst_point $tail]] / 1000.0}]]
   }
+  puts $handle "edge $edge"
   puts $handle "lockups $lockups"
   dict for {root members} $domains {
     puts $handle "domain $root flops [llength $members]"
   }
   close $handle
-  puts "scan: [llength $flops] flops in $chain_count chains, $lockups lockup latches"
+  puts "scan: [llength $flops] flops in $chain_count chains from the $edge edge, $lockups lockup latches"
 }
 
 # ============================================================================
