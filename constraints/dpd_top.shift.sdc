@@ -58,13 +58,19 @@ source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival clk_scan]
 
 # ============================================================================
-# Every port (clk_scan)
+# Tester inputs (clk_scan, falling edge)
 # ============================================================================
 
+# The tester drives every input from the falling edge of clk_scan, half a
+# shift period away from the edge that captures it, as at the lanes.
 set shift_in [get_ports {sin?_tvalid sin?_tdata[*] sin?_tuser[*] sysref tlm_tvalid tlm_tdata[*]
                          ring_in_data[*] ring_in_frame scan_in[*]}]
-set_input_delay  {*}$scan -max 3000 $shift_in
-set_input_delay  {*}$scan -min    0 $shift_in
+set_input_delay  {*}$scan -clock_fall -max 3000 $shift_in
+set_input_delay  {*}$scan -clock_fall -min    0 $shift_in
+
+# ============================================================================
+# Outputs (clk_scan)
+# ============================================================================
 
 set shift_out [get_ports {sin?_tready sout?_data[*] sout?_valid tlm_tready ring_out_data[*]
                           ring_out_frame scan_out[*]}]

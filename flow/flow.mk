@@ -69,7 +69,7 @@ check-floorplan: $(BUILD)/dpd_lane/place.odb $(BUILD)/dpd_top/place.odb
 # ============================================================================
 
 # Negative slack after routing fails unless an open item lists it.
-ROUTED_SLACK_dpd_lane := $(BUILD)/dpd_lane/reports/route.slack
+ROUTED_SLACK_dpd_lane := $(BUILD)/dpd_lane/reports/eco.slack
 ROUTED_SLACK_dpd_top  := $(BUILD)/dpd_top/reports/final.slack
 
 .PHONY: flow-slack flow-slack-scripts

@@ -73,20 +73,6 @@ stitch_scan_chains $scan_chain_count $scan_in_pattern $scan_out_pattern \
   $scan_enable_port $scan_column $build_dir/reports/scan_chains.txt
 buffer_static_net $scan_enable_port $scan_enable_buffer $scan_enable_fanout $scan_enable_span scan_en_buffer
 
-# A lane's scan enable pin loads about 24 fF, so each gets a strong buffer
-# of its own beside the pin.
-foreach lane [instances_of_master $lane_master] {
-  set name  [$lane getName]
-  set iterm [iterm_named $lane $scan_enable_port]
-  insert_buffer -buffer_cell $lane_enable_buffer -load_pins [get_pins $name/$scan_enable_port] \
-    -buffer_name ${name}_scan_en_buffer -net_name ${name}_scan_en_net
-  set buffer [[net_driver [$iterm getNet]] getInst]
-  lassign [pin_location $iterm] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-}
-
 # ============================================================================
 # Port buffers
 # ============================================================================
@@ -100,6 +86,26 @@ buffer_ports
 # ============================================================================
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Placement pulls the scan enable root towards its loads, so it goes back
+# to the port, and each lane's pin gets its buffer on the final placement.
+set enable_root [[lindex [[port_net $scan_enable_port] getITerms] 0] getInst]
+set enable_pin  [[lindex [[[ord::get_db_block] findBTerm $scan_enable_port] getBPins] 0] getBBox]
+$enable_root setLocation [$enable_pin xMin] [$enable_pin yMin]
+
+# A lane's scan enable pin loads about 24 fF, so each gets a strong buffer
+# of its own beside the pin.
+foreach lane [instances_of_master $lane_master] {
+  set name  [$lane getName]
+  set iterm [iterm_named $lane $scan_enable_port]
+  insert_buffer -buffer_cell $lane_enable_buffer -load_pins [get_pins $name/$scan_enable_port] \
+    -buffer_name ${name}_scan_en_buffer -net_name ${name}_scan_en_net
+  set buffer [[net_driver [$iterm getNet]] getInst]
+  lassign [pin_location $iterm] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -119,7 +119,7 @@ set place_setup_margin 40
 # tracks that were free.
 set route_adjustment   0.05
 set route_setup_margin 10
-set eco_setup_margin   5
+set eco_setup_margin   15
 set eco_hold_margin    5
 set eco_rounds         4
 # Each threshold flavour needs fillers of its own implant.
