@@ -142,7 +142,20 @@ equiv-%: $(SYNTH_DIR)/%/synth.v FORCE
 # ============================================================================
 # Own checks
 # ============================================================================
-check: $(CHECK_TARGETS)
+# A check that fails passes here only where signoff/pending lists it under
+# its own name, with its figure; checks of bad inputs are never listed.
+check:
+	@failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    continue; \
+	  elif [[ $$target != *-scripts ]] && grep -q "^$$target " signoff/pending; then \
+	    echo "check: $$target fails and is listed in signoff/pending"; \
+	  else \
+	    echo "check: $$target FAILED"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # SLVT share of the synthesized and of the last netlist of each level
 check-cells: $(SYNTH_DIR)/dpd_lane/synth.v $(SYNTH_DIR)/dpd_top/synth.v

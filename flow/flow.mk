@@ -2,7 +2,7 @@
 # flow.mk : layout stages, pictures and floorplan check of both levels
 # ----------------------------------------------------------------------------
 
-LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
+LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl) tools/pnr_hooks.tcl
 PICTURE_TOOL   ?= openroad
 PYTHON         ?= python3
 

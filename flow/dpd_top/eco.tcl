@@ -17,11 +17,11 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 
 # Each round repairs setup and hold on extracted parasitics of both modes,
-# routes the changed nets again and keeps the round only if it gained.
-set_edge_spacing -off
-repair_routed_timing -rounds $eco_rounds -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
-  -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -repair_args {-skip_pin_swap}
+# routes the changed nets again and keeps the round only if it gained. The
+# step is the router's own, so it stands among the tool hooks.
+die_edges_open
+repair_on_routes $kit_dir/rcx_patterns.rules $eco_setup_margin $eco_hold_margin $eco_rounds
+name_routed_hold_buffers {func shift} $build_dir/reports/hold.passes
 
 # ============================================================================
 # Reports

@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 
 # The link abuts the inner edges, where the sample outputs and clk_dsp have
 # their pins, so metal may reach the die's edge there.
-set_edge_spacing -off
+die_edges_open
 detailed_route -output_drc $build_dir/reports/route.drc -verbose 1
 set markers [detailed_route_num_drvs]
 check_antennas -report_file $build_dir/reports/route.antenna

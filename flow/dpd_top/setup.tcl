@@ -6,9 +6,10 @@ set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 set repo_dir [file dirname $flow_dir]
 source $flow_dir/scan/swap.tcl
 source $flow_dir/scan/stitch.tcl
-foreach library {views stage floorplan pdn fence fanout scenes clock hold route finish} {
+foreach library {views stage floorplan pdn fence fanout scenes clock hold route finish lane_repair} {
   source $flow_dir/lib/$library.tcl
 }
+source $repo_dir/tools/pnr_hooks.tcl
 
 # ============================================================================
 # Design
