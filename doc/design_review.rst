@@ -48,7 +48,8 @@ testbench (``dpd_lane_tb``).
        and ``tlm_tready`` stays high into logic in reset.
      - high
      - FIFO and ring handshake reset as one unit; ready gated by the raw
-       reset.
+       clk_dsp reset and by a clk_tlm synchronizer that the reset clears
+       without a clock edge.
      - top ``test=reset_tlm`` and ``test=sweep_tlm``
    * - R5
      - ``rst_dsp_n`` during a fetch leaves a half of two kernels and the
@@ -74,14 +75,15 @@ testbench (``dpd_lane_tb``).
      - high
      - Sample-in and scan pins west, all others east; port-buffer strip;
        south-east spine of 17 um or more.
-     - floorplan check; global routing of the placed top
+     - floorplan check; routing of the top (runs 11 to 13)
    * - R9
      - The lane abstract launches sample outputs from clk_dsp, so the top
        fails by about 100 ps on every link output.
      - high
      - Multicycle path of two clk_dsp cycles (one for hold) to each
        clk_linkL on the sample outputs, with its reason.
-     - top sign-off timing; flat timing of both levels
+     - top sign-off timing (run 17); flat timing of both levels
+       (``check-flat``)
    * - R10
      - The cell setting was called a ceiling although the size check
        allows 1.5 times it.
@@ -111,7 +113,8 @@ testbench (``dpd_lane_tb``).
      - high
      - A side leaves reset only after the other side confirms a clock edge
        in reset.
-     - top ``test=reset_tlm`` (listed miss, see signoff/pending)
+     - top ``test=reset_tlm`` (also a pulse of ``rst_tlm_n`` while clk_tlm
+       is stopped)
    * - D4
      - Samples accepted before the first SYSREF are lost when the phase
        moves.

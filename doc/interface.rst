@@ -209,6 +209,10 @@ time: each is read, changed in one tap field and written back before the
 next is read. A report that is accepted is applied exactly once, unless a
 reset of either domain comes before it is applied (section 8).
 
+The FIFO between the port and the store holds 16 reports. While clk_dsp
+is stopped, the port accepts 16 reports and then holds ``tlm_tready``
+low; every accepted report is applied once clk_dsp runs again.
+
 6 Ring and registers
 ====================
 
@@ -265,8 +269,9 @@ cycle is kept, so the count restarts at 1. A write to PHASE_ERROR in the
 cycle of a new phase error leaves that bit set. STORE reads return zero in
 bits 31:28, and writes to STORE are answered and ignored. A schedule entry holds the set in bits 5:0, the beam in
 bits 10:8, the blend step in bits 21:16 (values above 32 act as 32) and
-the last-entry flag in bit 31. The schedule and the store are not cleared
-by any reset.
+the last-entry flag in bit 31. A read of an entry returns all 32 bits as
+last written, the bits outside these fields too. The schedule and the
+store are not cleared by any reset.
 
 7 Shared resources and ordering
 ===============================

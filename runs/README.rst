@@ -7,7 +7,9 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. The runs are
-listed in the following table. Slacks are at SS for setup and the worst
+listed in the following table. ``signoff.csv`` holds the main figures of
+runs 16 and 17, as the sign-off command wrote them with ``--record``;
+its record check compares later runs with it. Slacks are at SS for setup and the worst
 corner for hold; a dash marks a figure that the run did not reach.
 
 ====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
@@ -30,3 +32,28 @@ Run   Level     Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC 
 5     dpd_lane  sign-off 3      .           .          .          0         0      .              r03_lane_signoff
 6     dpd_lane  sign-off 4      -13.9       -13.9      -62.8      0         0      3,362          r03_lane_signoff
 ====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
+
+The top's back end (record R04), the lane's closure (record R05) and the
+sign-off runs of both levels (record R06) followed. Their figures are
+listed in the following table.
+
+====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
+Run   Level     Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Cell area um2  Record
+====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
+7     dpd_top   hold            -25.0       -6,657     -295.5     .         .      .              r04_top_backend
+8     dpd_top   hold            +4.5        0          met        .         .      .              r04_top_backend
+9     dpd_top   global route    -88.5       -18,408    .          532       .      .              r04_top_backend
+10    dpd_top   global route    +1.1        0          0.0        16        .      .              r04_top_backend
+11    dpd_top   detailed route  -0.5        -0.6       .          .         6      .              r04_top_backend
+12    dpd_top   final           -18.1       -35.9      +5.4       .         0      .              r04_top_backend
+13    dpd_top   routed repair   +4.7        0          +5.3       .         0      .              r04_top_backend
+14    dpd_top   sign-off 1      -10.2       -10.2      +5.9       .         0      6,560          r06_signoffs
+15    dpd_lane  sign-off 7      -1.2        -1.2       -16.4      0         0      3,418          r05_lane_closure
+16    dpd_lane  sign-off 8      +1.6        0          -15.0      0         0      3,419          r05_lane_closure
+17    dpd_top   sign-off 2      +22.0       0          +5.6       5         0      6,701          r06_signoffs
+====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
+
+The DRC column of runs 11 to 17 counts the router's markers besides the
+1,060 that it places between the notch pins and the die's edge (record
+R04); sign-off's own DRC and routing checks pass on every routed run.
+

@@ -55,14 +55,9 @@ set to a twentieth, gave +1.1 ps and an overflow of 16 tracks.
 Run 11: detailed routing
 ========================
 
-Detailed routing ended with 1,066 markers. The router's own summary named
-the cause of 1,060:
-
-.. code-block:: text
-
-   [WARNING DRT-9950] 1060 violations lie between ports or fixed metal and a
-   notch of the die, which counts as an obstruction (first: clk_dsp).
-
+Detailed routing ended with 1,066 markers. The router's own summary,
+kept among the tool log excerpts, put 1,060 of them between port pins and
+the notch of the die, which the router takes for an obstruction.
 These are the pins on the notch edges, which end at the die's edge. The
 sign-off command's routing check, run on that layout alone
 (``--only routing``), passed all 6 items. The route stage now counts the
