@@ -54,8 +54,8 @@ left in the open items; that row is gone.
 The project's own checks on the same flow, run by CI, gave a clk_dsp
 insertion of 311.8 ps at SS with a skew of 27.4 ps at the top's registers
 (the earliest at 284.4 ps, under the specification's floor of 300 ps), a
-skew of 92.4 ps across both levels, and hold buffers of 1.56% of the
-top's cell area (macro pins 0.65%, scan shift 0.83%, crossings none).
+skew of 92.4 ps across both levels, and hold buffers of 0.78% of the
+top's cell area (macro pins 0.45%, scan shift 0.30%, crossings none).
 Flat timing of both netlists with their own parasitics met setup
 (+6.0 ps) but found functional hold at FF 14.0 ps short and at TT 0.9 ps
 short, where the top through the lane views reads +5.6 ps. Those paths
