@@ -41,3 +41,8 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "bench_lane_gsps"
 min    = 1.41
+
+# outline at 64% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 6733

@@ -99,3 +99,9 @@ output_ns = [0.0, 3.0]
 [[goal]]
 figure = "bench_lane_gsps"
 min    = 1.41
+
+# outline at 56% utilization of the top's own area (L of 352.512 x 423.360 um
+# bounding box with a 176.256 x 211.680 um notch); the figure is the bounding box
+[[goal]]
+figure = "die_area_um2"
+max    = 149240
