@@ -23,6 +23,7 @@ set lane_spef    [setting_from_env FLAT_LANE_SPEF $build_dir/dpd_lane/final.spef
 set sdc          [setting_from_env FLAT_SDC $repo_dir/constraints/$level.$mode.sdc]
 set report_file  [setting_from_env FLAT_REPORT $build_dir/checks/flat/$level.$mode.$corner.txt]
 set case_file    [setting_from_env FLAT_CASE ""]
+set lane_budgets [setting_from_env FLAT_LANE_BUDGETS $repo_dir/signoff/dpd_lane.timing.toml]
 set_thread_count [setting_from_env FLAT_THREADS 2]
 
 # ============================================================================
@@ -165,6 +166,64 @@ if {[catch {
 # ============================================================================
 
 set ::clock_tree_built 1
+
+# The top's port budgets count from the mean clock arrival at its own
+# registers, as in the top's own timing, where each lane is a view. Flat,
+# the lanes' registers would join that mean and move it about 60 ps
+# earlier at FF, so once the SDC has read its arrival helpers, their
+# register list keeps only the top's.
+proc top_register {pin} {
+  set name [get_full_name $pin]
+  set slash [string first / $name]
+  return [expr {$slash < 0 || [string range $name 0 [expr {$slash - 1}]] ni $::lanes}]
+}
+
+proc keep_top_registers {command args} {
+  if {![string match *sdc.tcl [lindex $command end]]} {
+    return
+  }
+  foreach helper {sinks latencies} {
+    if {[info commands ::clock_arrival::$helper] ne ""} {
+      if {[info commands ::clock_arrival::all_$helper] ne ""} {
+        rename ::clock_arrival::all_$helper {}
+      }
+      rename ::clock_arrival::$helper ::clock_arrival::all_$helper
+    }
+  }
+  if {[info commands ::clock_arrival::all_sinks] ne ""} {
+    proc ::clock_arrival::sinks {clock} {
+      set kept {}
+      dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+        dict for {pin time} $pins {
+          if {[top_register $pin]} {
+            dict set kept $corner $pin $time
+          }
+        }
+      }
+      incr ::top_reference_reads
+      return $kept
+    }
+  }
+  if {[info commands ::clock_arrival::all_latencies] ne ""} {
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set kept {}
+      dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+        dict for {pin corners} $pins {
+          if {[top_register $pin]} {
+            dict set kept $clock $pin $corners
+          }
+        }
+      }
+      incr ::top_reference_reads
+      return $kept
+    }
+  }
+}
+
+set ::top_reference_reads 0
+if {$level eq "dpd_top"} {
+  trace add execution source leave keep_top_registers
+}
 if {[catch {
   read_sdc $sdc
 
@@ -185,6 +244,9 @@ if {[catch {
   }
 } message]} {
   fail "constraints: $message"
+}
+if {$level eq "dpd_top" && $::top_reference_reads == 0} {
+  fail "the SDC measured no clock arrival, so the top's port budgets have no reference"
 }
 
 # ============================================================================
@@ -399,6 +461,170 @@ if {$mode eq "func"} {
     }
   } message]} {
     fail "clock arrivals: $message"
+  }
+}
+
+# ============================================================================
+# Worst hold paths by class
+# ============================================================================
+
+# The worst hold paths, classed by the partitions of their ends, show
+# whether a miss lies at the lane boundary or inside a level.
+proc path_class {start end} {
+  set from [partition_of $start]
+  set to   [partition_of $end]
+  if {$from eq $::level && $to eq $::level} {
+    return top
+  } elseif {$from eq $::level} {
+    return top_to_lane
+  } elseif {$to eq $::level} {
+    return lane_to_top
+  } elseif {$from ne $to} {
+    return lane_to_lane
+  }
+  return inside_lane
+}
+
+if {$level eq "dpd_top"} {
+  if {[catch {
+    set classes [dict create]
+    set ranked {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 -sort_by_slack] {
+      set start [get_full_name [get_property $path_end startpoint]]
+      set end   [get_full_name [get_property $path_end endpoint]]
+      set class [path_class $start $end]
+      set slack [get_property $path_end slack]
+      set launch  [get_property $path_end startpoint_clock]
+      set capture [get_property $path_end endpoint_clock]
+      if {$launch ne "" && $capture ne "" && [get_name $launch] ne [get_name $capture]} {
+        set class ${class}_between_clocks
+      }
+      lappend ranked [list $slack $class]
+    }
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 49] {
+      dict lappend classes [lindex $entry 1] [lindex $entry 0]
+    }
+    dict for {class slacks} $classes {
+      note [format "%-8s %-6s hold paths  %-28s %3d of the worst 50, worst %7.1f ps" \
+        $corner $mode $class [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
+    }
+  } message]} {
+    fail "hold path classes: $message"
+  }
+}
+
+# ============================================================================
+# Lane port windows
+# ============================================================================
+
+# Each lane's port budgets must hold what the top delivers. At every lane
+# input, the earliest and latest data arrival, counted from the mean clock
+# arrival at that lane's registers, must lie inside the lane's window. The
+# earliest arrival is read at the top's driver and the latest at the lane's
+# loads, so the wires on both sides count against the window.
+set tester_inputs {sin_t* scan_in*}
+
+proc window_of {port} {
+  global budgets mode
+  set low  -1e9
+  set high  1e9
+  set found 0
+  foreach {name budget_mode direction minimum maximum} $budgets {
+    if {$direction ne "input" || ![string match $name $port] || $budget_mode ni [list * $mode]} {
+      continue
+    }
+    set low  [expr {max($low, $minimum * 1000.0)}]
+    set high [expr {min($high, $maximum * 1000.0)}]
+    set found 1
+  }
+  return [expr {$found ? [list $low $high] : {}}]
+}
+
+proc pin_arrival {pin side} {
+  set times {}
+  foreach edge {rise fall} {
+    set time [get_property $pin arrival_${side}_$edge]
+    if {[string is double -strict $time] && abs($time) < 1e20} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  return [expr {$side eq "min" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]
+}
+
+if {$level eq "dpd_top"} {
+  if {[catch {
+    set budgets [exec python3 $script_dir/port_budgets.py $lane_budgets]
+    set window_clock [expr {$mode eq "func" ? "clk_dsp" : "clk_scan"}]
+    set half_period [expr {[get_property [get_clocks $window_clock] period] / 2.0}]
+    set parts [arrivals_by_partition $window_clock]
+    set worst [dict create]
+    foreach lane $lanes {
+      if {![dict exists $parts $lane]} {
+        error "$window_clock reaches no register in $lane"
+      }
+      set times [dict get $parts $lane]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      foreach port [get_pins $lane/* -filter "direction == input"] {
+        set name [get_property $port name]
+        set window [window_of $name]
+        if {![llength $window] || [string match clk_* $name]} {
+          continue
+        }
+        set outside [get_nets -of_objects $port]
+        set inside  [get_nets -quiet "$lane/$name"]
+        set drivers {}
+        foreach pin [get_pins -of_objects $outside -filter "direction == output"] {
+          if {[partition_of [get_full_name $pin]] eq $level} {
+            lappend drivers $pin
+          }
+        }
+        set drivers [concat $drivers [get_ports -quiet -of_objects $outside -filter "direction == input"]]
+        set loads [expr {[llength $inside] == 1 ? [get_pins -of_objects $inside -filter "direction == input"] : {}}]
+        if {[llength $drivers] != 1 || ![llength $loads]} {
+          error "[get_full_name $port] has [llength $drivers] drivers in the top and [llength $loads] loads in the lane"
+        }
+        set early [pin_arrival [lindex $drivers 0] min]
+        set late  [tcl::mathfunc::max -1e30 {*}[concat {*}[lmap pin $loads { pin_arrival $pin max }]]]
+        if {$early eq "" || $late < -1e29} {
+          continue
+        }
+        set offset $mean
+        if {$mode eq "shift"} {
+          foreach pattern $tester_inputs {
+            if {[string match $pattern $name]} {
+              set offset [expr {$mean + $half_period}]
+            }
+          }
+        }
+        set group [regsub {\[\d+\]$} $name {}]
+        set group [regsub {_\w+$} $group {_*}]
+        set low  [expr {$early - $offset}]
+        set high [expr {$late - $offset}]
+        if {![dict exists $worst $group]} {
+          dict set worst $group [list 1e9 -1e9 {*}$window 0]
+        }
+        lassign [dict get $worst $group] group_low group_high window_low window_high count
+        dict set worst $group [list [expr {min($group_low, $low)}] [expr {max($group_high, $high)}] \
+          $window_low $window_high [incr count]]
+      }
+    }
+    if {![dict size $worst]} {
+      error "no lane input has a budget in $mode"
+    }
+    dict for {group values} $worst {
+      lassign $values low high window_low window_high count
+      note [format "%-8s %-6s lane window %-10s %4d pins  measured %7.1f to %7.1f ps, budget %7.1f to %7.1f ps" \
+        $corner $mode $group $count $low $high $window_low $window_high]
+      judge {$low >= $window_low} [format "lane inputs %s change %.1f ps from the lanes' mean edge, earlier than their budget of %.1f" $group $low $window_low]
+      if {$corner eq $setup_corner} {
+        judge {$high <= $window_high} [format "lane inputs %s settle %.1f ps from the lanes' mean edge, later than their budget of %.1f" $group $high $window_high]
+      }
+    }
+  } message]} {
+    fail "lane port windows: $message"
   }
 }
 
