@@ -80,10 +80,12 @@ set_output_delay {*}$dsp -min   0 [get_ports sin_tready]
 # Kernel fetch, control and status (clk_dsp)
 # ============================================================================
 
-# The top's spine registers launch 70 ps ahead of the lane's, less their
-# clock to output.
+# The top's spine registers launch about as early as the lane's own
+# registers. Flat timing of the routed levels puts their data 66 ps (FF) to
+# 364 ps (SS) after the lane's mean edge, so the late side keeps 16 ps over
+# that and the early side 116 ps.
 set spine_in [get_ports {fch_* kctl_* sysref rst_dsp_n}]
-set_input_delay  {*}$dsp -max 350 $spine_in
+set_input_delay  {*}$dsp -max 380 $spine_in
 set_input_delay  {*}$dsp -min -50 $spine_in
 
 set_output_delay {*}$dsp -max 350 [get_ports kst_*]

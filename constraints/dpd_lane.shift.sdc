@@ -70,9 +70,12 @@ set_input_delay  {*}$scan -clock_fall -min -100 $tester_in
 # ============================================================================
 
 # The top's spine registers shift on the rising edge, as the lane's do.
+# Flat timing of the routed levels puts their data at least 23 ps (FF)
+# after the lane's mean clk_scan edge, so the early side counts from that
+# edge.
 set spine_in [get_ports {fch_* kctl_* sysref rst_dsp_n}]
 set_input_delay  {*}$scan -max 3200 $spine_in
-set_input_delay  {*}$scan -min -100 $spine_in
+set_input_delay  {*}$scan -min    0 $spine_in
 
 # ============================================================================
 # Outputs (clk_scan)

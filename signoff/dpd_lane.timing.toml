@@ -56,13 +56,15 @@ modes     = ["func"]
 output_ns = [-0.05, 0.75]
 against   = "pin"
 
-# The spine interfaces are registered at both ends. The top keeps 350 ps
-# plus the 70 ps offset for its register, wire and repeaters. Its register
-# launches 70 ps ahead of the lane's, less at least 20 ps of clock to output.
+# The spine interfaces are registered at both ends. Flat timing of the
+# routed levels (top and lanes with their own parasitics) puts the data at
+# the lane pins 66 ps (FF) to 364 ps (SS) after the mean clock arrival at
+# the lane's registers. The late side keeps 16 ps over that, and the early
+# side 116 ps.
 [[timing.port]]
 name     = ["fch_*", "kctl_*", "sysref", "rst_dsp_n"]
 modes    = ["func"]
-input_ns = [-0.05, 0.35]
+input_ns = [-0.05, 0.38]
 
 # Status goes to the sequencer beside the lane, which samples 70 ps earlier.
 [[timing.port]]
@@ -71,10 +73,21 @@ modes     = ["func"]
 output_ns = [0.0, 0.35]
 
 # Scan shift gets the top's 3.0 ns and 0.2 ns for the top's wires and the
-# clk_scan insertion difference between the levels, with 0.1 ns of hold for
-# the same difference.
+# clk_scan insertion difference between the levels. The top's spine
+# registers shift on the rising clk_scan edge through the same root
+# multiplexer and tree as in func, and flat timing in shift puts their data
+# at the lane pins at least 23 ps (FF) after the mean clk_scan arrival at
+# the lane's registers.
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [-0.10, 3.2]
+input_ns  = [0.0, 3.2]
 output_ns = [0.0, 3.2]
+
+# The tester drives the chain and sample inputs from the falling clk_scan
+# edge, and they get 0.1 ns of hold for the clk_scan insertion difference
+# between the levels.
+[[timing.port]]
+name     = ["sin_t*", "scan_in*"]
+modes    = ["shift"]
+input_ns = [-0.10, 3.2]
