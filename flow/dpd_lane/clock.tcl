@@ -69,6 +69,26 @@ match_transfer clk_dsp clk_link $link_delay_cells $link_match_tolerance link_lau
 detailed_placement
 
 # ============================================================================
+# clk_scan at the link registers
+# ============================================================================
+
+# In shift the link registers take clk_scan through the link mux alone,
+# some 90 ps ahead of the clk_dsp tree's leaves, so the mux's clk_scan input
+# gets buffers that bring them to the tree's mean arrival.
+read_mode shift $shift_sdc_file
+set_mode shift
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set scan_input [input_from_port $link_clock_mux $scan_clock_port]
+match_scan_input $scan_input clk_scan link_clock_leaf $scan_delay_buffer shift_slow $scan_delay_limit link_scan_delay
+detailed_placement
+estimate_parasitics -placement
+foreach scene [mode_scenes shift] {
+  match_scan_input $scan_input clk_scan link_clock_leaf $scan_delay_buffer $scene 0 none
+}
+set_mode func
+
+# ============================================================================
 # Setup behind the tree
 # ============================================================================
 

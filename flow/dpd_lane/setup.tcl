@@ -104,6 +104,8 @@ set link_delay_cells   {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
                         BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R}
 set delay_buffer_fanout 8
 set link_match_tolerance 10
+set scan_delay_buffer  BUFx4f_ASAP7_75t_SL
+set scan_delay_limit   12
 
 # ============================================================================
 # Setup and hold repair

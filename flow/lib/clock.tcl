@@ -331,6 +331,72 @@ proc match_transfer {launch_clock capture_clock delay_cells tolerance prefix sce
   return $offsets
 }
 
+# The input pin of an instance that a port reaches, directly or through
+# buffers.
+proc input_from_port {inst_name port_name} {
+  set block [ord::get_db_block]
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set step 0} {$step < 4} {incr step} {
+      if {[$net getBTerms] ne "" && [[lindex [$net getBTerms] 0] getName] eq $port_name} {
+        return $inst_name/[[$iterm getMTerm] getName]
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [llength [[$driver getInst] getITerms]] > 4} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  error "$port_name reaches no input of $inst_name"
+}
+
+# Buffers on the clk_scan input of a root mux, one at a time, bring the
+# mean arrival of the registers behind that mux toward the mean of the
+# clock's other registers. A buffer that overshoots by more than the offset
+# it found is taken back.
+proc match_scan_input {input clock leaf_prefix cell scene limit prefix} {
+  set block [ord::get_db_block]
+  set mux_name [file dirname $input]
+  set added {}
+  while 1 {
+    set behind {}
+    set others {}
+    dict for {pin time} [register_arrivals $clock $scene] {
+      set driver [net_driver [[$block findITerm $pin] getNet]]
+      if {$driver ne "NULL" && [string match ${leaf_prefix}* [[$driver getInst] getName]]} {
+        lappend behind $time
+      } else {
+        lappend others $time
+      }
+    }
+    if {![llength $behind] || ![llength $others]} {
+      error "$clock reaches [llength $behind] registers behind $mux_name and [llength $others] others"
+    }
+    set offset [expr {[mean_of $others] - [mean_of $behind]}]
+    puts [format "clock: %s registers behind %s %.1f ps ahead of the others at %s, %d buffers" \
+      $clock $mux_name $offset $scene [llength $added]]
+    if {[llength $added] > 0 && $offset < 0 && -$offset > $last_offset} {
+      remove_buffers [get_cells [lindex $added end]]
+      set added [lrange $added 0 end-1]
+      estimate_parasitics -placement
+      break
+    }
+    if {$offset <= 0 || [llength $added] >= $limit} {
+      break
+    }
+    set name ${prefix}_[llength $added]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $input] -buffer_name $name -net_name ${name}_net
+    lappend added $name
+    set last_offset $offset
+    estimate_parasitics -placement
+  }
+  return $added
+}
+
 proc delay_pin_groups {groups cell prefix} {
   set index 0
   set added {}
