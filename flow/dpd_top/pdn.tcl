@@ -35,10 +35,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Lanes and RAMs
 # ============================================================================
 
-# The lanes' M6 pins meet the M7 straps that cross them.
+# The lanes' M6 pins meet the M7 straps that cross them. Each lane draws
+# about 80 mA, and M7 is already at its widest strap, so over the lanes the
+# straps stand four times as dense as in the core, and M8 runs at half the
+# M9 pitch, to keep the M7 runs short.
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master
 add_pdn_stripe -grid lanes -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
-  -pitch $m7_strap_pitch -offset $m7_strap_offset
+  -pitch $lane_m7_pitch -offset $m7_strap_offset
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid lanes -layers {M7 M8}
 

@@ -93,12 +93,13 @@ set m7_strap_pitch   10.8
 set m7_strap_offset  2.0
 set m8_strap_width   1.6
 set m8_strap_spacing 1.0
-set m8_strap_pitch   21.6
+set m8_strap_pitch   10.8
 set m8_strap_offset  4.0
 set m9_strap_width   1.6
 set m9_strap_spacing 1.0
 set m9_strap_pitch   21.6
 set m9_strap_offset  4.0
+set lane_m7_pitch    2.7
 set m6_m7_cut_pitch  0.078
 set m8_m9_cut_pitch  0.114
 
