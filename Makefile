@@ -13,6 +13,7 @@ STAMPS         := $(BUILD)/stamps
 LEVELS         := dpd_lane dpd_top
 SIGNOFF        := signoff
 SIGNOFF_CORES  ?= 4
+SIGNOFF_FLAGS  ?=
 SLVT_MAX_PCT   := 25
 
 # Checks that the included files extend
@@ -191,7 +192,7 @@ signoff:
 	done
 	@failed=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff-$$level.log || true; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-$$level.log || true; \
 	  tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || failed=1; \
 	done; \
 	$(MAKE) check || failed=1; \
