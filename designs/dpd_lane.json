@@ -49,7 +49,8 @@
       "+test=switching",
       "+test=sweep",
       "+test=resets",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=start +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,7 +99,9 @@
       "+test=reset_tlm",
       "+test=reset_ring",
       "+test=sweep_tlm",
-      "+test=sweep_ring"
+      "+test=sweep_ring",
+      "+test=reset_repeat",
+      "+test=random_start +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

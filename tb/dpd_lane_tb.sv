@@ -1078,6 +1078,39 @@ module dpd_lane_tb;
     finish_run();
   endtask
 
+  // Every flop and memory of the lane starts at random values, which the
+  // run's options ask of the simulator. The edge before the run starts is
+  // the first of the eight in reset. A sample and a fetch wait from the
+  // first cycle after release.
+  task automatic run_start();
+    if (sout_data === '0) fail("random start: the link word starts at zero, so the start state is not random");
+    reset_lane(RESET_EDGES - 1);
+    request_fetch(3'd2, 6'd4, GAINS_FULL);
+    schedule_sysref(edge_index + 15);
+    send(random_sample());
+    if (last_transfer != phase.phase_edge + LANE_LINK_OFFSET + 2)
+      fail($sformatf("first sample taken at edge %0d, SYSREF sampled at %0d", last_transfer, phase.phase_edge));
+    traffic_until_ready();
+    send(random_sample(), 1, 3'd2);
+    expect_tag(1, "first tag after a random start");
+    traffic(60);
+    switch_to(3'd3, 6'd0, GAINS_NEAR_ONE);
+    traffic(40);
+
+    // minimum length in mid-traffic at either phase of clk_link, with a
+    // sample waiting through the reset
+    for (int parity = 0; parity < 2; parity++) begin
+      while ((edge_index + 1 - phase.phase_edge) % 2 != parity) traffic(1);
+      sin_tvalid = 1;
+      reset_lane(RESET_EDGES);
+      schedule_sysref(edge_index + 9 + parity);
+      traffic(40);
+      switch_to(3'(4 + parity), 6'd2, GAINS_FULL);
+      traffic(20);
+    end
+    finish_run();
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1097,6 +1130,7 @@ module dpd_lane_tb;
       "sweep":     run_sweep();
       "resets":    run_resets();
       "gaps":      run_gaps();
+      "start":     run_start();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

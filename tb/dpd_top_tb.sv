@@ -1296,6 +1296,179 @@ module dpd_top_tb;
   endtask
 
   // ==========================================================================
+  // Resets asserted again right after release
+  // ==========================================================================
+  // Points 0 to 7 release rst_dsp_n for one or two clk_dsp cycles after a
+  // long assertion and then assert it again for its minimum length. Points 8
+  // to 15 do the same with rst_tlm_n, released for one to three clk_tlm
+  // cycles. The release moves by one clk_dsp cycle from point to point, so
+  // it meets every phase of clk_tlm. A short clk_dsp release cannot take the
+  // FIFO out of reset on both sides, so the port stays closed from the first
+  // assertion to the last release. A report waiting on the port must then be
+  // applied once, and no report of the burst twice.
+  localparam int REPEAT_POINTS = 16;
+
+  int repeat_accepted [REPEAT_POINTS] = '{default: 0};
+  bit tlm_port_closed = 0;
+
+  always @(tlm_tready)
+    if (tlm_port_closed && tlm_tready !== 1'b0) fail($sformatf("tlm_tready %b between two resets", tlm_tready));
+
+  always @(posedge clk_tlm)
+    if (tlm_port_closed && tlm_tready !== 1'b0) fail($sformatf("tlm_tready %b between two resets", tlm_tready));
+
+  task automatic repeat_reset_point(int point);
+    int start_count;
+    start_count = u_tlm.accepted;
+    send_burst(44, point, 4);
+    wait_accepted(start_count + 1);
+    @(negedge clk_tlm);
+    if (point < 8) rst_dsp_n = 0;
+    else rst_tlm_n = 0;
+    tlm_port_closed = 1;
+    u_tlm.withdraw();
+    repeat_accepted[point] = u_tlm.accepted - start_count;
+
+    // long enough for both sides of the FIFO to wait for the release
+    dsp_cycles(60 + point);
+
+    // short release
+    if (point < 8) begin
+      rst_dsp_n = 1;
+      dsp_cycles(1 + point % 2);
+      rst_dsp_n = 0;
+    end else begin
+      // A release of one or two clk_tlm cycles ends before the synchronizer
+      // lets go. Three cycles release the clk_tlm side for one edge, so the
+      // port may open in between.
+      tlm_port_closed = 0;
+      rst_tlm_n = 1;
+      tlm_cycles(1 + (point - 8) % 3);
+      rst_tlm_n = 0;
+      tlm_port_closed = 1;
+    end
+
+    // minimum length, with a report waiting on the port
+    u_tlm.send(make_report(0, 44, point, 0, 16, 0), 0);
+    if (point < 8) begin
+      dsp_cycles(8);
+      rst_dsp_n = 1;
+      dsp_release_edge = dsp_edge + 1;
+    end else begin
+      tlm_cycles(8);
+      rst_tlm_n = 1;
+    end
+    tlm_port_closed = 0;
+    wait_tlm_ready();
+    wait_accepted(start_count + repeat_accepted[point] + 1);
+    tlm_cycles(4);
+  endtask
+
+  task automatic test_reset_repeat();
+    logic [31:0] data;
+    int          value_i, value_q, count, applied;
+
+    reset_all();
+    for (int point = 0; point < REPEAT_POINTS; point++) u_tlm.send(make_report(1, 44, point, 0, 0, 0));
+    settle_reports();
+    for (int point = 0; point < REPEAT_POINTS; point++) repeat_reset_point(point);
+    settle_reports();
+
+    // Each field shows how many of its burst were applied, in order and once
+    // each, beside the report made after release. TLM_COUNT restarts at the
+    // last rst_dsp_n, so it counts the reports of the last points only.
+    applied = 0;
+    for (int point = 0; point < REPEAT_POINTS; point++) begin
+      u_ring.read_register(store_address(44, point, 0), data);
+      value_i = int'($signed(data[13:0]));
+      value_q = int'($signed(data[27:14]));
+      count   = value_i - 16;
+      if (count < 0 || count > repeat_accepted[point] || value_q != (1 << count) - 1)
+        fail($sformatf("repeat point %0d: field reads I %0d Q %0d after %0d accepted reports",
+                       point, value_i, value_q, repeat_accepted[point]));
+      if (point == 7) applied = 1;
+      if (point > 7) applied += count + 1;
+    end
+    u_ring.expect_register(REG_TLM_COUNT, applied);
+  endtask
+
+  // ==========================================================================
+  // Random start state
+  // ==========================================================================
+  // The run starts every flop and memory of the design at random values. The
+  // three resets are low from time 0 for exactly their minimum length.
+  // Samples and a report wait on their ports from the start, and a ring
+  // packet starts in the first cycle after the node's synchronizer lets go.
+  task automatic test_random_start();
+    schedule_row_t schedule [$];
+    dwell_row_t    dwells [$];
+    longint        origin;
+    int            packet;
+    ring_status_t  status;
+    logic [31:0]   data;
+    bit            random_words;
+
+    #0.001;
+    random_words = 0;
+    for (int lane = 0; lane < 8; lane++) if (sout_data[lane] !== '0) random_words = 1;
+    if (!random_words) fail("random start: every output word starts at zero, so the start state is not random");
+
+    for (int lane = 0; lane < 8; lane++)
+      for (int sample = 0; sample < 300; sample++) offer_sample(lane, sample_below(16), 4'h0);
+    u_tlm.send(make_report(1, 45, 3, 1, 2345, -1234));
+    fork
+      begin
+        dsp_cycles(8);
+        rst_dsp_n = 1;
+        dsp_release_edge = dsp_edge + 1;
+      end
+      begin
+        tlm_cycles(8);
+        rst_tlm_n = 1;
+      end
+      begin
+        ring_cycles(8);
+        rst_ring_n = 1;
+        ring_cycles(1);
+        packet = u_ring.push_packet(NODE_ADDRESS, 0, REG_ID, 32'h0, 8);
+        u_ring.wait_answer(packet, status, data);
+        if (status == RING_DONE && data !== ID_VALUE) fail($sformatf("random start: ID reads %h", data));
+        if (status == RING_LOST) fail("random start: ring packet after release got no answer");
+      end
+    join
+    wait_tlm_ready();
+
+    // registers at their reset values, phase taken from the first SYSREF
+    u_ring.expect_register(REG_ID, ID_VALUE);
+    u_ring.expect_register(REG_LANE_ENABLE, 32'hFF);
+    u_ring.expect_register(REG_PHASE_LOCKED, 32'h0);
+    u_ring.expect_register(REG_PHASE_ERROR, 32'h0);
+    lock_lanes(origin);
+    wait_offers();
+    u_ring.expect_register(REG_PHASE_LOCKED, 32'hFF);
+    settle_reports();
+    check_store(45, 3, 1);
+    u_ring.expect_register(REG_TLM_COUNT, 1);
+
+    // Known schedules and gains, then a disable and enable, which restarts
+    // every sequencer at entry 0 without a further reset.
+    load_set(46, 16, 0);
+    for (int lane = 0; lane < 8; lane++) schedule.push_back('{lane, 0, 46, lane, 5, 1});
+    write_schedules(schedule);
+    settle_reports();
+    write_lane_enable(8'h00);
+    dsp_cycles(20);
+    write_lane_enable(8'hFF);
+    dsp_cycles(150);
+    for (int lane = 0; lane < 8; lane++)
+      for (int dwell = 0; dwell < 3; dwell++) dwells.push_back('{lane, lane, 200, 0, 0});
+    offer_dwells(dwells, 16);
+    wait_offers();
+    u_ring.expect_register(REG_PHASE_ERROR, 32'h0);
+    check_lane_registers();
+  endtask
+
+  // ==========================================================================
   // Searches after refusals
   // ==========================================================================
   // Every lane runs a 36-entry schedule with beam 7 only in its last entry,
@@ -1451,17 +1624,19 @@ module dpd_top_tb;
     if (dpd_ref_pkg::worked_value_errors() != 0) fail("reference model fails its worked values");
     if (dpd_ref_pkg::find_boundary_samples() != 0) fail("reference model finds wrong boundary samples");
     case (test)
-      "workload":    begin watchdog_us = 40; test_workload();    end
-      "switching":   begin watchdog_us = 80; test_switching();   end
-      "update":      begin watchdog_us = 40; test_update();      end
-      "ring":        begin watchdog_us = 60; test_ring();        end
-      "sysref":      begin watchdog_us = 40; test_sysref();      end
-      "reset_dsp":   begin watchdog_us = 40; test_reset_dsp();   end
-      "reset_tlm":   begin watchdog_us = 40; test_reset_tlm();   end
-      "reset_ring":  begin watchdog_us = 40; test_reset_ring();  end
-      "sweep_tlm":   begin watchdog_us = 60; test_sweep_tlm();   end
-      "sweep_ring":  begin watchdog_us = 60; test_sweep_ring();  end
-      default:       fail($sformatf("unknown test %s", test));
+      "workload":     begin watchdog_us = 40; test_workload();      end
+      "switching":    begin watchdog_us = 80; test_switching();     end
+      "update":       begin watchdog_us = 40; test_update();        end
+      "ring":         begin watchdog_us = 60; test_ring();          end
+      "sysref":       begin watchdog_us = 40; test_sysref();        end
+      "reset_dsp":    begin watchdog_us = 40; test_reset_dsp();     end
+      "reset_tlm":    begin watchdog_us = 40; test_reset_tlm();     end
+      "reset_ring":   begin watchdog_us = 40; test_reset_ring();    end
+      "sweep_tlm":    begin watchdog_us = 60; test_sweep_tlm();     end
+      "sweep_ring":   begin watchdog_us = 60; test_sweep_ring();    end
+      "reset_repeat": begin watchdog_us = 40; test_reset_repeat();  end
+      "random_start": begin watchdog_us = 40; test_random_start();  end
+      default:        fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end
