@@ -17,11 +17,15 @@ layout-top: $(BUILD)/dpd_top/place.odb
 # ============================================================================
 
 # A stage is redone when the content of its scripts or inputs changes, as
-# its stamp tells.
+# its stamp tells. Every stage reads the level's constraints of both modes,
+# and the top's stages the lane's views, so those count for each stage.
+LAYOUT_INPUTS_dpd_lane = constraints/dpd_lane.func.sdc constraints/dpd_lane.shift.sdc
+LAYOUT_INPUTS_dpd_top  = constraints/dpd_top.func.sdc constraints/dpd_top.shift.sdc $(LANE_VIEWS)
+
 # $(call layout_stage,LEVEL,STAGE,INPUTS)
 define layout_stage
-$(STAMPS)/layout-$(1)-$(2).sha256: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(LAYOUT_LIBRARY) $(3) FORCE
-	@$$(call content_stamp,$$@,flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(LAYOUT_LIBRARY) $(3),$(PNR_THREADS))
+$(STAMPS)/layout-$(1)-$(2).sha256: flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(LAYOUT_LIBRARY) $(3) $$(LAYOUT_INPUTS_$(1)) FORCE
+	@$$(call content_stamp,$$@,flow/$(1)/$(2).tcl flow/$(1)/setup.tcl $(LAYOUT_LIBRARY) $(3) $$(LAYOUT_INPUTS_$(1)),$(PNR_THREADS))
 
 $(BUILD)/$(1)/$(2).odb: $(STAMPS)/layout-$(1)-$(2).sha256
 	@mkdir -p $(BUILD)/$(1)
