@@ -83,10 +83,14 @@ set_output_delay {*}$dsp -min   0 [get_ports sin_tready]
 # The top's spine registers launch about as early as the lane's own
 # registers. Flat timing of the routed levels puts their data 66 ps (FF) to
 # 364 ps (SS) after the lane's mean edge, so the late side keeps 16 ps over
-# that and the early side 116 ps.
-set spine_in [get_ports {fch_* kctl_* sysref rst_dsp_n}]
+# that and the early side 116 ps. The synchronized reset fans out from one
+# top register to all eight lanes and settles up to 397 ps late, so it gets
+# 420 ps; the lane registers it once at its pin.
+set spine_in [get_ports {fch_* kctl_* sysref}]
 set_input_delay  {*}$dsp -max 380 $spine_in
 set_input_delay  {*}$dsp -min -50 $spine_in
+set_input_delay  {*}$dsp -max 420 [get_ports rst_dsp_n]
+set_input_delay  {*}$dsp -min -50 [get_ports rst_dsp_n]
 
 set_output_delay {*}$dsp -max 350 [get_ports kst_*]
 set_output_delay {*}$dsp -min   0 [get_ports kst_*]

@@ -62,9 +62,17 @@ against   = "pin"
 # the lane's registers. The late side keeps 16 ps over that, and the early
 # side 116 ps.
 [[timing.port]]
-name     = ["fch_*", "kctl_*", "sysref", "rst_dsp_n"]
+name     = ["fch_*", "kctl_*", "sysref"]
 modes    = ["func"]
 input_ns = [-0.05, 0.38]
+
+# The synchronized reset fans out from one top register to all eight lanes
+# and settles up to 397 ps after the lane's mean edge at SS. The lane
+# registers it once at its pin.
+[[timing.port]]
+name     = ["rst_dsp_n"]
+modes    = ["func"]
+input_ns = [-0.05, 0.42]
 
 # Status goes to the sequencer beside the lane, which samples 70 ps earlier.
 [[timing.port]]

@@ -57,7 +57,7 @@ set gain_ram_channel 18.792
 set rail_width       0.018
 set m5_strap_width   0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch   4.32
+set m5_strap_pitch   2.16
 set m5_strap_offset  1.50
 set m6_strap_width   0.288
 set m6_strap_spacing 0.096
