@@ -1,16 +1,18 @@
 # ----------------------------------------------------------------------------
-# checks.mk : flat timing, scan shift, top clocks and hold buffers
+# checks.mk : flat timing, scan shift, clocks and hold buffers
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR             := $(BUILD)/checks
 CHECK_THREADS          := 2
 CHECK_TIMEOUT_S        := 1800
-TOP_HOLD_MAX_PCT       := 7
+HOLD_MAX_PCT           := 7
 
-.PHONY: check-flat check-scan-shift check-top-clocks check-top-hold
-.PHONY: check-flat-scripts check-scan-shift-scripts check-top-clocks-scripts check-top-hold-scripts
+.PHONY: check-flat check-scan-shift check-top-clocks check-hold
+.PHONY: check-flat-scripts check-scan-shift-scripts check-top-clocks-scripts check-hold-scripts
+.PHONY: check-lane-clocks check-lane-clocks-scripts
 
 check-flat check-top-clocks check-flat-scripts check-top-clocks-scripts: PNR_THREADS := $(CHECK_THREADS)
+check-lane-clocks check-lane-clocks-scripts: PNR_THREADS := $(CHECK_THREADS)
 check-scan-shift check-scan-shift-scripts: SIM_THREADS := $(CHECK_THREADS)
 
 # ============================================================================
@@ -28,6 +30,11 @@ CHECK_SPEF_dpd_top     ?= $(BUILD)/dpd_top/final.spef
 CHECK_CHAINS_dpd_top   ?= $(BUILD)/dpd_top/reports/scan_chains.txt
 CHECK_DATABASE_dpd_top ?= $(BUILD)/dpd_top/final.odb
 CHECK_DEF_dpd_top      ?= $(BUILD)/dpd_top/final.def
+
+# The lane's layout and the folder of its abstract and timing views
+CHECK_DATABASE_dpd_lane ?= $(BUILD)/dpd_lane/final.odb
+CHECK_DEF_dpd_lane      ?= $(BUILD)/dpd_lane/final.def
+CHECK_LANE_VIEWS        ?= $(BUILD)/dpd_lane
 
 # ============================================================================
 # Flat timing
@@ -66,7 +73,8 @@ check-flat: $(CHECK_LAYOUTS)
 	test $$failed -eq 0
 
 # Each bad input must fail for its own reason: a missing lane SPEF, a lane
-# SPEF cut to its first thousand nets, and a lane clocked late.
+# SPEF cut to its first thousand nets, a lane clocked late, and lane
+# budgets that the top's arrivals break.
 check-flat-scripts: $(CHECK_LAYOUTS)
 	@mkdir -p $(CHECKS_DIR)/flat
 	@if $(call flat_run,dpd_top,func,slow,$(CHECKS_DIR)/flat/missing_spef,FLAT_LANE_SPEF=$(CHECKS_DIR)/flat/missing.spef); then \
@@ -79,6 +87,9 @@ check-flat-scripts: $(CHECK_LAYOUTS)
 	@if $(call flat_run,dpd_top,func,slow,$(CHECKS_DIR)/flat/late_lane,FLAT_CASE=tests/cases/flat_late_lane.tcl); then \
 	  echo "check-flat-scripts: flat_timing.tcl passed a late lane"; exit 1; fi
 	@grep '^flat_timing: FAIL: .* across the levels' $(CHECKS_DIR)/flat/late_lane.log
+	@if $(call flat_run,dpd_top,shift,fast,$(CHECKS_DIR)/flat/tight_budgets,FLAT_LANE_BUDGETS=tests/cases/flat_tight_budgets.toml); then \
+	  echo "check-flat-scripts: flat_timing.tcl passed lane windows outside their budgets"; exit 1; fi
+	@grep '^flat_timing: FAIL: .* lane inputs fch_\* change .* earlier than their budget' $(CHECKS_DIR)/flat/tight_budgets.log
 	@echo "check-flat-scripts: every flat timing case failed on its bad input"
 
 # ============================================================================
@@ -130,41 +141,124 @@ check-scan-shift-scripts: $(CHECK_LAYOUTS)
 	@echo "check-scan-shift-scripts: every scan shift case failed on its bad input"
 
 # ============================================================================
-# Top clocks
+# Clocks
 # ============================================================================
 
-# $(call top_clocks_run,LOG,SETTINGS)
+CLOCKS_DIR             := $(CHECKS_DIR)/clocks
+LANE_CLOCK_REPORT      := $(CLOCKS_DIR)/lane.clocks
+
+# $(call lane_clocks_run,LOG,SETTINGS): report LOG with .clocks
+lane_clocks_run        = CLOCK_DATABASE=$(CHECK_DATABASE_dpd_lane) CLOCK_SPEF=$(CHECK_SPEF_dpd_lane) \
+                       CLOCK_REPORT=$(basename $(1)).clocks $(2) \
+                       timeout $(CHECK_TIMEOUT_S) $(PNR_RUN) scripts/lane_clocks.tcl > $(1) 2>&1
+
+# $(call top_clocks_run,LOG,SETTINGS): report LOG with .clocks
 top_clocks_run         = CLOCK_DATABASE=$(CHECK_DATABASE_dpd_top) CLOCK_SPEF=$(CHECK_SPEF_dpd_top) \
+                       CLOCK_LANE_REPORT=$(LANE_CLOCK_REPORT) LAYOUT_LANE=$(CHECK_LANE_VIEWS) \
                        CLOCK_REPORT=$(basename $(1)).clocks $(2) \
                        timeout $(CHECK_TIMEOUT_S) $(PNR_RUN) scripts/top_clocks.tcl > $(1) 2>&1
 
-check-top-clocks: $(CHECK_LAYOUTS)
-	@mkdir -p $(CHECKS_DIR)/clocks
-	@$(call top_clocks_run,$(CHECKS_DIR)/clocks/top.log,) \
-	  || { grep -E '^top_clocks' $(CHECKS_DIR)/clocks/top.log || tail -5 $(CHECKS_DIR)/clocks/top.log; exit 1; }
-	@grep -E '^(slow|typical|fast) +(clk_|lane pins)|^top_clocks' $(CHECKS_DIR)/clocks/top.log
+CLOCK_SHOWN            := '^(slow|typical|fast) +(clk_|u_lane|lane pins)|^(lane|top)_clocks'
 
+check-lane-clocks: $(CHECK_LAYOUTS)
+	@mkdir -p $(CLOCKS_DIR)
+	@$(call lane_clocks_run,$(CLOCKS_DIR)/lane.log,) \
+	  || { grep -E $(CLOCK_SHOWN) $(CLOCKS_DIR)/lane.log || tail -5 $(CLOCKS_DIR)/lane.log; exit 1; }
+	@grep -E $(CLOCK_SHOWN) $(CLOCKS_DIR)/lane.log
+
+# The top places the lane's registers by the lane's report, which is
+# written even where the lane misses a limit; check-lane-clocks judges it.
+check-top-clocks: $(CHECK_LAYOUTS)
+	@mkdir -p $(CLOCKS_DIR)
+	@$(call lane_clocks_run,$(CLOCKS_DIR)/lane.log,) || test -s $(LANE_CLOCK_REPORT) \
+	  || { grep -E '^lane_clocks' $(CLOCKS_DIR)/lane.log || tail -5 $(CLOCKS_DIR)/lane.log; exit 1; }
+	@$(call top_clocks_run,$(CLOCKS_DIR)/top.log,) \
+	  || { grep -E $(CLOCK_SHOWN) $(CLOCKS_DIR)/top.log || tail -5 $(CLOCKS_DIR)/top.log; exit 1; }
+	@grep -E $(CLOCK_SHOWN) $(CLOCKS_DIR)/top.log
+
+# One lane register clocked late, and a lane layout without its parasitics
+check-lane-clocks-scripts: $(CHECK_LAYOUTS)
+	@mkdir -p $(CLOCKS_DIR)
+	@if $(call lane_clocks_run,$(CLOCKS_DIR)/lane_late_register.log,CLOCK_CASE=tests/cases/lane_clocks_late_register.tcl); then \
+	  echo "check-lane-clocks-scripts: lane_clocks.tcl passed a late lane register"; exit 1; fi
+	@grep '^lane_clocks: FAIL: clk_dsp skew .* at slow' $(CLOCKS_DIR)/lane_late_register.log
+	@grep '^lane_clocks: FAIL: clk_scan skew .* at fast' $(CLOCKS_DIR)/lane_late_register.log
+	@if $(call lane_clocks_run,$(CLOCKS_DIR)/lane_late_link.log,CLOCK_CASE=tests/cases/lane_clocks_late_link.tcl); then \
+	  echo "check-lane-clocks-scripts: lane_clocks.tcl passed a late clk_link"; exit 1; fi
+	@grep '^lane_clocks: FAIL: clk_link' $(CLOCKS_DIR)/lane_late_link.log
+	@if $(call lane_clocks_run,$(CLOCKS_DIR)/lane_missing_spef.log,CLOCK_SPEF=$(CLOCKS_DIR)/missing.spef); then \
+	  echo "check-lane-clocks-scripts: lane_clocks.tcl passed a layout without parasitics"; exit 1; fi
+	@grep '^lane_clocks: FAIL: .* is missing' $(CLOCKS_DIR)/lane_missing_spef.log
+	@echo "check-lane-clocks-scripts: every lane clock case failed on its bad input"
+
+# A late lane clock pin, a late top register in each domain, a late lane
+# report, a lane report that cannot be read and a layout without parasitics
 check-top-clocks-scripts: $(CHECK_LAYOUTS)
-	@mkdir -p $(CHECKS_DIR)/clocks
-	@if $(call top_clocks_run,$(CHECKS_DIR)/clocks/late_lane.log,CLOCK_CASE=tests/cases/top_clocks_late_lane.tcl); then \
+	@mkdir -p $(CLOCKS_DIR)
+	@$(call lane_clocks_run,$(CLOCKS_DIR)/lane.log,) || test -s $(LANE_CLOCK_REPORT) \
+	  || { grep -E '^lane_clocks' $(CLOCKS_DIR)/lane.log; exit 1; }
+	@if $(call top_clocks_run,$(CLOCKS_DIR)/late_lane.log,CLOCK_CASE=tests/cases/top_clocks_late_lane.tcl); then \
 	  echo "check-top-clocks-scripts: top_clocks.tcl passed a late lane clock pin"; exit 1; fi
-	@grep '^top_clocks: FAIL: clk_dsp reaches u_lane3/clk_dsp' $(CHECKS_DIR)/clocks/late_lane.log
-	@if $(call top_clocks_run,$(CHECKS_DIR)/clocks/missing_spef.log,CLOCK_SPEF=$(CHECKS_DIR)/clocks/missing.spef); then \
+	@grep '^top_clocks: FAIL: clk_dsp reaches u_lane3/clk_dsp' $(CLOCKS_DIR)/late_lane.log
+	@if $(call top_clocks_run,$(CLOCKS_DIR)/late_registers.log,CLOCK_CASE=tests/cases/top_clocks_late_registers.tcl); then \
+	  echo "check-top-clocks-scripts: top_clocks.tcl passed late top registers"; exit 1; fi
+	@for clock in clk_dsp clk_tlm clk_ring clk_scan; do \
+	  grep "^top_clocks: FAIL: $$clock skew .* at the top at fast" $(CLOCKS_DIR)/late_registers.log; \
+	done
+	@if $(call top_clocks_run,$(CLOCKS_DIR)/late_report.log,CLOCK_LANE_REPORT=tests/cases/lane_clocks_late.clocks); then \
+	  echo "check-top-clocks-scripts: top_clocks.tcl passed late lane registers"; exit 1; fi
+	@grep '^top_clocks: FAIL: clk_dsp insertion .* in u_lane0 at slow, over 650' $(CLOCKS_DIR)/late_report.log
+	@grep '^top_clocks: FAIL: clk_link insertion .* in u_lane0 at slow, over 765' $(CLOCKS_DIR)/late_report.log
+	@grep '^top_clocks: FAIL: clk_dsp skew .* across the levels at slow' $(CLOCKS_DIR)/late_report.log
+	@grep '^top_clocks: FAIL: clk_dsp reaches a top register .* under the floor' $(CLOCKS_DIR)/late_report.log
+	@if $(call top_clocks_run,$(CLOCKS_DIR)/unparsed_report.log,CLOCK_LANE_REPORT=tests/cases/lane_clocks_unparsed.clocks); then \
+	  echo "check-top-clocks-scripts: top_clocks.tcl passed a lane report that it cannot read"; exit 1; fi
+	@grep '^top_clocks: FAIL: .* line not understood' $(CLOCKS_DIR)/unparsed_report.log
+	@if $(call top_clocks_run,$(CLOCKS_DIR)/missing_spef.log,CLOCK_SPEF=$(CLOCKS_DIR)/missing.spef); then \
 	  echo "check-top-clocks-scripts: top_clocks.tcl passed a layout without parasitics"; exit 1; fi
-	@grep '^top_clocks: FAIL: .* is missing' $(CHECKS_DIR)/clocks/missing_spef.log
+	@grep '^top_clocks: FAIL: .* is missing' $(CLOCKS_DIR)/missing_spef.log
 	@echo "check-top-clocks-scripts: every top clock case failed on its bad input"
 
 # ============================================================================
-# Top hold buffers
+# Hold buffers
 # ============================================================================
 
-check-top-hold: $(CHECK_LAYOUTS)
-	@$(PYTHON) scripts/hold_buffers.py $(CHECK_DEF_dpd_top) --lef $(TOP_LEFS) --max-pct $(TOP_HOLD_MAX_PCT)
+HOLD_DIR               := $(CHECKS_DIR)/hold
+HOLD_REPORTS           := $(HOLD_DIR)/dpd_lane.txt $(HOLD_DIR)/dpd_top.txt
+HOLD_LEFS_dpd_lane      = $(LANE_LEFS)
+HOLD_LEFS_dpd_top       = $(filter-out %/dpd_lane.lef,$(TOP_LEFS)) $(CHECK_LANE_VIEWS)/dpd_lane.lef
+HOLD_PARTITIONS_dpd_top := dpd_lane
 
-check-top-hold-scripts:
-	@if $(PYTHON) scripts/hold_buffers.py tests/cases/hold_top_heavy.def --lef $(TOP_LEFS) --max-pct $(TOP_HOLD_MAX_PCT); then \
-	  echo "check-top-hold-scripts: hold_buffers.py passed hold_top_heavy.def"; exit 1; fi
-	@echo "check-top-hold-scripts: the top hold case failed on its bad input"
+# $(call hold_run,LEVEL,DEF,REPORT)
+hold_run               = $(PYTHON) scripts/hold_buffers.py $(2) --lef $(HOLD_LEFS_$(1)) --max-pct $(HOLD_MAX_PCT) \
+                         $(if $(HOLD_PARTITIONS_$(1)),--partitions $(HOLD_PARTITIONS_$(1))) $(if $(3),--report $(3))
+
+# Both levels are reported, each in a text file for the hand-off.
+check-hold: $(CHECK_LAYOUTS)
+	@failed=0; \
+	$(call hold_run,dpd_lane,$(CHECK_DEF_dpd_lane),$(HOLD_DIR)/dpd_lane.txt) || failed=1; \
+	$(call hold_run,dpd_top,$(CHECK_DEF_dpd_top),$(HOLD_DIR)/dpd_top.txt) || failed=1; \
+	exit $$failed
+
+# $(call hold_case,LEVEL,DEF,MESSAGE): the case must fail with MESSAGE
+hold_case              = log=$(HOLD_DIR)/$(basename $(notdir $(2))).log; \
+                         if $(call hold_run,$(1),$(2),) > $$log 2>&1; then \
+                           echo "check-hold-scripts: hold_buffers.py passed $(2)"; exit 1; fi; \
+                         grep '^hold_buffers: FAIL: .*$(3)' $$log
+
+check-hold-scripts: $(CHECK_LANE_VIEWS)/dpd_lane.lef
+	@mkdir -p $(HOLD_DIR)
+	@$(call hold_case,dpd_lane,tests/cases/hold_heavy.def,of the cell area)
+	@$(call hold_case,dpd_top,tests/cases/hold_top_heavy.def,of the cell area)
+	@$(call hold_case,dpd_lane,tests/cases/hold_unnamed.def,no named cause)
+	@$(call hold_case,dpd_lane,tests/cases/hold_unknown_cause.def,unknown cause)
+	@$(call hold_case,dpd_top,tests/cases/hold_tree_undriven.def,no driver)
+	@$(call hold_case,dpd_top,tests/cases/hold_macro_unloaded.def,no load)
+	@$(call hold_case,dpd_lane,tests/cases/hold_unparsed.def,unparsed component)
+	@$(call hold_case,dpd_top,tests/cases/hold_unparsed_net.def,unparsed net)
+	@$(call hold_case,dpd_lane,$(HOLD_DIR)/missing.def,is missing)
+	@echo "check-hold-scripts: every hold buffer case failed on its bad input"
 
 CHECK_TARGETS += check-flat check-flat-scripts check-scan-shift check-scan-shift-scripts \
-                 check-top-clocks check-top-clocks-scripts check-top-hold check-top-hold-scripts
+                 check-lane-clocks check-lane-clocks-scripts check-top-clocks check-top-clocks-scripts \
+                 check-hold check-hold-scripts

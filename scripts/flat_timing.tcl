@@ -524,17 +524,20 @@ if {$level eq "dpd_top"} {
 # loads, so the wires on both sides count against the window.
 set tester_inputs {sin_t* scan_in*}
 
+# A later entry can only tighten an earlier one, which for an input means
+# an earlier change or a later arrival, so the window is the widest of the
+# entries that name the port.
 proc window_of {port} {
   global budgets mode
-  set low  -1e9
-  set high  1e9
+  set low   1e9
+  set high -1e9
   set found 0
   foreach {name budget_mode direction minimum maximum} $budgets {
     if {$direction ne "input" || ![string match $name $port] || $budget_mode ni [list * $mode]} {
       continue
     }
-    set low  [expr {max($low, $minimum * 1000.0)}]
-    set high [expr {min($high, $maximum * 1000.0)}]
+    set low  [expr {min($low, $minimum * 1000.0)}]
+    set high [expr {max($high, $maximum * 1000.0)}]
     set found 1
   }
   return [expr {$found ? [list $low $high] : {}}]

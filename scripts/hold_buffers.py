@@ -7,16 +7,22 @@ import os
 import re
 import sys
 
+# Causes as the layout names its hold buffers, and the group of each. In a
+# scan mode a scan flop's D pin is scan_data and its SI pin is shift, and
+# both are paths that only shift times. A port path is the lane boundary
+# seen from either side, or the top's own ports.
 CAUSES = ("crossing", "port", "macro", "shift", "scan_data", "tree")
+GROUPS = ("crossing", "macro pins", "scan shift", "within a domain")
+GROUP_OF = {"crossing": "crossing", "port": "crossing", "macro": "macro pins",
+            "shift": "scan shift", "scan_data": "scan shift"}
 
-# In a scan mode a scan flop's D pin is scan_data and its SI pin is shift,
-# and both count as scan shift.
-GROUPS = (("crossing", ("crossing",)), ("macro pins", ("macro",)),
-          ("scan shift", ("shift", "scan_data")), ("other", ("port", "tree")))
 HOLD_NAME = re.compile(r"^hold_(?P<cause>[a-z_]+?)_\d+$")
-UNNAMED_HOLD = re.compile(r"^hold\d+$")
+HOLD_LIKE = re.compile(r"^(eco_)?hold")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+STANDARD = ("_R", "_L", "_SL", "_SRAM")
 COMPONENT = re.compile(r"^-\s+(?P<name>\S+)\s+(?P<master>\S+)(\s+\+.*)?\s*;$")
+NET = re.compile(r"^-\s+(?P<name>\S+)(?P<pins>(\s+\(\s*\S+\s+\S+\s*\))*)(\s+\+.*)?\s*;$")
+NET_PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 def fail(message):
@@ -24,86 +30,228 @@ def fail(message):
     sys.exit(1)
 
 
-def macro_sizes(lef_files):
+# ============================================================================
+# Views and layout
+# ============================================================================
+
+def read_lefs(lef_files):
+    """Area and pin directions of every master"""
     sizes = {}
+    directions = {}
     for path in lef_files:
         if not os.path.isfile(path):
             fail(f"{path} is missing")
+        master = None
+        pin = None
         with open(path) as stream:
-            text = stream.read()
-        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.M | re.S):
-            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", match.group(2), re.M)
-            if size:
-                sizes[match.group(1)] = float(size.group(1)) * float(size.group(2))
-    return sizes
+            for line in stream:
+                words = line.split()
+                if len(words) < 2:
+                    continue
+                if words[0] == "MACRO":
+                    master = words[1]
+                    directions[master] = {}
+                elif master and words[0] == "SIZE" and len(words) >= 4 and words[2] == "BY":
+                    sizes[master] = float(words[1]) * float(words[3])
+                elif master and words[0] == "PIN":
+                    pin = words[1]
+                elif master and pin and words[0] == "DIRECTION":
+                    directions[master][pin] = words[1]
+                elif master and words[0] == "END" and words[1] == master:
+                    master = None
+                    pin = None
+    return sizes, directions
 
 
-def components(def_file):
-    if not os.path.isfile(def_file):
-        fail(f"{def_file} is missing")
-    with open(def_file) as stream:
-        text = stream.read()
-    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
-    if not section:
-        fail(f"{def_file} has no COMPONENTS section")
-    found = []
-    for statement in re.split(r";\s*\n", section.group(2)):
+def section(text, name, def_file):
+    found = re.search(rf"^{name}\s+(\d+)\s*;(.*?)^END {name}", text, re.M | re.S)
+    if not found:
+        fail(f"{def_file} has no {name} section")
+    statements = []
+    for statement in re.split(r";\s*\n", found.group(2)):
         statement = " ".join(statement.split())
-        if not statement:
-            continue
-        match = COMPONENT.match(statement + " ;")
+        if statement:
+            statements.append(statement + " ;")
+    if len(statements) != int(found.group(1)):
+        fail(f"{len(statements)} {name.lower()} read, the section declares {found.group(1)}")
+    return statements
+
+
+def components(statements):
+    found = []
+    for statement in statements:
+        match = COMPONENT.match(statement)
         if not match:
             fail(f"unparsed component: {statement[:100]}")
         found.append((match.group("name"), match.group("master")))
-    if len(found) != int(section.group(1)):
-        fail(f"{len(found)} components read, the section declares {section.group(1)}")
     return found
 
+
+def nets(statements):
+    """Pins of each net, as (instance, pin), PIN for a port"""
+    found = {}
+    for statement in statements:
+        match = NET.match(statement)
+        if not match:
+            fail(f"unparsed net: {statement[:100]}")
+        found[match.group("name")] = NET_PIN.findall(match.group("pins"))
+    return found
+
+
+# ============================================================================
+# Cones of a buffer
+# ============================================================================
+
+class Netlist:
+    def __init__(self, masters, directions, partitions, net_pins):
+        self.masters = masters
+        self.directions = directions
+        self.partitions = partitions
+        self.net_pins = net_pins
+        self.net_of = {}
+        for net, pins in net_pins.items():
+            for pin in pins:
+                self.net_of[pin] = net
+
+    def kind(self, master):
+        if master in self.partitions:
+            return "partition"
+        if not master.endswith(STANDARD):
+            return "macro"
+        if "CLK" in self.directions[master]:
+            return "register"
+        return None
+
+    def ends(self, buffer, forward):
+        """Kinds of the cells that bound the buffer's fan-out or fan-in cone"""
+        own_way, far_way = ("OUTPUT", "INPUT") if forward else ("INPUT", "OUTPUT")
+        found = set()
+        seen = {buffer}
+        queue = [buffer]
+        while queue:
+            inst = queue.pop()
+            pins = self.directions[self.masters[inst]]
+            for pin in [pin for pin, way in pins.items() if way == own_way]:
+                net = self.net_of.get((inst, pin))
+                if net is None:
+                    continue
+                for other, other_pin in self.net_pins[net]:
+                    if other == "PIN":
+                        found.add("port")
+                        continue
+                    if other == inst or self.directions[self.masters[other]].get(other_pin) != far_way:
+                        continue
+                    kind = self.kind(self.masters[other])
+                    if kind:
+                        found.add(kind)
+                    elif other not in seen:
+                        seen.add(other)
+                        queue.append(other)
+        if not found:
+            side = "load" if forward else "driver"
+            fail(f"{buffer} has no {side}, so its path cannot be classed")
+        return found
+
+
+# The layout classes a hold end at a lane pin as a macro pin, and a path
+# from a lane's output pin as tree, since a lane is a block at the top.
+# Both are the lane boundary.
+def group_of(name, cause, netlist):
+    if netlist and cause == "macro":
+        ends = netlist.ends(name, True)
+        if "partition" in ends and "macro" not in ends:
+            return "crossing"
+    if cause == "tree":
+        if netlist and "partition" in netlist.ends(name, False):
+            return "crossing"
+        return "within a domain"
+    return GROUP_OF[cause]
+
+
+# ============================================================================
+# Report
+# ============================================================================
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--max-pct", type=float, required=True, help="hold-buffer area in percent of cell area")
+    parser.add_argument("--partitions", nargs="*", default=[], help="masters of hardened partitions")
+    parser.add_argument("--report", help="text report for the hand-off")
     args = parser.parse_args()
+    if args.report and os.path.exists(args.report):
+        os.remove(args.report)
 
-    sizes = macro_sizes(args.lef)
+    sizes, directions = read_lefs(args.lef)
+    if not os.path.isfile(args.def_file):
+        fail(f"{args.def_file} is missing")
+    with open(args.def_file) as stream:
+        text = stream.read()
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    if not design:
+        fail(f"{args.def_file} names no design")
+
     cell_area = 0.0
-    by_cause = {cause: [0, 0.0] for cause in CAUSES}
-    for name, master in components(args.def_file):
+    cell_count = 0
+    masters = {}
+    buffers = []
+    for name, master in components(section(text, "COMPONENTS", args.def_file)):
         if master not in sizes:
             fail(f"{name} is a {master}, which no LEF gives")
-        if PHYSICAL.match(master) or not master.endswith(("_R", "_L", "_SL", "_SRAM")):
+        masters[name] = master
+        if PHYSICAL.match(master) or not master.endswith(STANDARD):
             continue
-        area = sizes[master]
-        cell_area += area
-        if UNNAMED_HOLD.match(name):
-            fail(f"{name} is a hold buffer of no named pass")
+        cell_area += sizes[master]
+        cell_count += 1
         named = HOLD_NAME.match(name)
         if named:
-            if named.group("cause") not in by_cause:
+            if named.group("cause") not in CAUSES:
                 fail(f"{name} names an unknown cause")
-            by_cause[named.group("cause")][0] += 1
-            by_cause[named.group("cause")][1] += area
+            buffers.append((name, named.group("cause"), sizes[master]))
+        elif HOLD_LIKE.match(name):
+            fail(f"{name} is a hold buffer of no named cause")
     if cell_area == 0.0:
         fail("no standard cells found")
 
-    total = sum(area for _, area in by_cause.values())
-    print(f"{'cause':<10}{'buffers':>8}{'area um2':>11}{'of cells':>10}")
+    netlist = None
+    if args.partitions:
+        netlist = Netlist(masters, directions, set(args.partitions), nets(section(text, "NETS", args.def_file)))
+
+    by_cause = {cause: [0, 0.0] for cause in CAUSES}
+    by_group = {group: [0, 0.0] for group in GROUPS}
+    for name, cause, area in buffers:
+        for table, key in ((by_cause, cause), (by_group, group_of(name, cause, netlist))):
+            table[key][0] += 1
+            table[key][1] += area
+
+    lines = [f"Hold-fix buffers of {design.group(1)}",
+             f"layout   {args.def_file}",
+             f"cells    {cell_count} standard cells of {cell_area:.2f} um2, without taps, fillers and decaps",
+             "",
+             f"{'cause':<16}{'buffers':>8}{'area um2':>11}{'of cells':>10}"]
     for cause, (count, area) in by_cause.items():
-        print(f"{cause:<10}{count:>8}{area:>11.2f}{100 * area / cell_area:>9.2f}%")
-    print()
-    print(f"{'group':<12}{'buffers':>8}{'area um2':>11}{'of cells':>10}")
-    for group, causes in GROUPS:
-        count = sum(by_cause[cause][0] for cause in causes)
-        area = sum(by_cause[cause][1] for cause in causes)
-        print(f"{group:<12}{count:>8}{area:>11.2f}{100 * area / cell_area:>9.2f}%")
+        lines.append(f"{cause:<16}{count:>8}{area:>11.2f}{100 * area / cell_area:>9.2f}%")
+    lines += ["", f"{'group':<16}{'buffers':>8}{'area um2':>11}{'of cells':>10}"]
+    for group, (count, area) in by_group.items():
+        lines.append(f"{group:<16}{count:>8}{area:>11.2f}{100 * area / cell_area:>9.2f}%")
+    total = sum(area for _, area in by_group.values())
     share = 100 * total / cell_area
-    print(f"{'total':<10}{sum(c for c, _ in by_cause.values()):>8}{total:>11.2f}{share:>9.2f}%"
-          f"  of {cell_area:.2f} um2 of standard cells")
+    lines.append(f"{'total':<16}{len(buffers):>8}{total:>11.2f}{share:>9.2f}%")
+    lines.append("")
     if share >= args.max_pct:
-        fail(f"hold buffers take {share:.2f}% of the cell area, at least {args.max_pct:g}%")
-    print(f"hold_buffers: PASS: {share:.2f}% under {args.max_pct:g}%")
+        lines.append(f"hold_buffers: FAIL: hold buffers take {share:.2f}% of the cell area, "
+                     f"at least {args.max_pct:g}%")
+    else:
+        lines.append(f"hold_buffers: PASS: {share:.2f}% under {args.max_pct:g}%")
+
+    print("\n".join(lines))
+    if args.report:
+        os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+        with open(args.report, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+    if share >= args.max_pct:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

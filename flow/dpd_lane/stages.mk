@@ -54,36 +54,5 @@ $(BUILD)/dpd_lane/dpd_lane_%.lib: $(BUILD)/dpd_lane/final.odb flow/dpd_lane/view
 .PHONY: lane-final
 lane-final: $(BUILD)/dpd_lane/final.gds $(LANE_VIEWS)
 
-# ============================================================================
-# Own checks of the routed lane
-# ============================================================================
-
-LANE_HOLD_MAX_PCT := 7
-
-.PHONY: check-lane check-lane-scripts
-check-lane: $(BUILD)/dpd_lane/final.odb
-	@$(PNR_RUN) scripts/lane_clocks.tcl > $(BUILD)/dpd_lane/clocks.log 2>&1 \
-	  || { grep '^lane_clocks' $(BUILD)/dpd_lane/clocks.log; exit 1; }
-	@grep -E '^(slow|typical|fast|lane_clocks)' $(BUILD)/dpd_lane/clocks.log
-	@$(PYTHON) scripts/hold_buffers.py $(BUILD)/dpd_lane/final.def --lef $(LANE_LEFS) --max-pct $(LANE_HOLD_MAX_PCT)
-	@$(PYTHON) scripts/cell_report.py $(BUILD)/dpd_lane/final.v --top dpd_lane --limits signoff/dpd_lane.limits.toml \
-	  --macros fakeregfile_64x64 --slvt-max-pct $(SLVT_MAX_PCT)
-
-# Each check must fail on its bad input
-check-lane-scripts: $(BUILD)/dpd_lane/final.odb
-	@if CLOCK_CASE=tests/cases/lane_clocks_late_link.tcl CLOCK_REPORT=$(BUILD)/dpd_lane/reports/late_link.clocks \
-	    $(PNR_RUN) scripts/lane_clocks.tcl > $(BUILD)/dpd_lane/clocks_late_link.log 2>&1; then \
-	  echo "check-lane-scripts: lane_clocks.tcl passed a late clk_link"; exit 1; fi
-	@grep '^lane_clocks: FAIL' $(BUILD)/dpd_lane/clocks_late_link.log
-	@if LAYOUT_STAGE=place $(PNR_RUN) scripts/lane_clocks.tcl > $(BUILD)/dpd_lane/clocks_place.log 2>&1; then \
-	  echo "check-lane-scripts: lane_clocks.tcl passed a layout without parasitics"; exit 1; fi
-	@grep '^lane_clocks: FAIL' $(BUILD)/dpd_lane/clocks_place.log
-	@for case in hold_heavy hold_unnamed hold_unparsed; do \
-	  if $(PYTHON) scripts/hold_buffers.py tests/cases/$$case.def --lef $(LANE_LEFS) --max-pct $(LANE_HOLD_MAX_PCT); then \
-	    echo "check-lane-scripts: hold_buffers.py passed $$case.def"; exit 1; fi; \
-	done
-	@echo "check-lane-scripts: every lane check failed on its bad input"
-
-CHECK_TARGETS += check-lane check-lane-scripts
 FLOW_SIGNOFF_TARGETS_dpd_lane := $(BUILD)/dpd_lane/final.gds $(LANE_VIEWS)
 FLOW_CI_TARGETS += lane-final

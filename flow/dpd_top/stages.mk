@@ -65,4 +65,6 @@ $(BUILD)/dpd_top/dpd_top_%.lib: $(BUILD)/dpd_top/final.odb flow/dpd_top/views.tc
 
 .PHONY: handoff
 handoff: lane-final $(LANE_VIEWS) $(BUILD)/dpd_top/final.gds $(TOP_VIEWS)
+	@$(MAKE) --no-print-directory check-hold
 	@echo "handoff: GDS, LEF, Liberty, netlist and SPEF of both levels in $(BUILD)/dpd_lane and $(BUILD)/dpd_top"
+	@echo "handoff: hold-fix buffers by cause in $(BUILD)/checks/hold"

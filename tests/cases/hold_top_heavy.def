@@ -13,4 +13,8 @@ COMPONENTS 7 ;
     - hold_shift_0 BUFx2_ASAP7_75t_L + PLACED ( 303000 0 ) N ;
     - hold_macro_0 HB1xp67_ASAP7_75t_L + PLACED ( 304000 0 ) N ;
 END COMPONENTS
+NETS 2 ;
+    - logic_out ( u_logic_0 Y ) ( hold_macro_0 A ) + USE SIGNAL ;
+    - bank_address ( hold_macro_0 Y ) ( u_store.u_bank0.u_macro addr_in[0] ) + USE SIGNAL ;
+END NETS
 END DESIGN
