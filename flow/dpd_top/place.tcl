@@ -87,11 +87,19 @@ buffer_ports
 
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Placement pulls the scan enable root towards its loads, so it goes back
-# to the port, and each lane's pin gets its buffer on the final placement.
+# Placement moves the scan enable buffers with the cells around them, and a
+# few flops over 200 um from the leaf buffer that the first placement gave
+# them. A load beyond reach moves to the nearest leaf, each leaf returns to
+# the centre of its loads and the root to the port, a tree net longer than
+# a hop gets repeaters, and each lane's pin gets its buffer on the final
+# placement.
+recentre_leaves scan_en_buffer
+move_far_loads scan_en_buffer $scan_enable_reach
+recentre_leaves scan_en_buffer
 set enable_root [[lindex [[port_net $scan_enable_port] getITerms] 0] getInst]
 set enable_pin  [[lindex [[[ord::get_db_block] findBTerm $scan_enable_port] getBPins] 0] getBBox]
 $enable_root setLocation [$enable_pin xMin] [$enable_pin yMin]
+repeat_long_tree_nets scan_en_buffer $scan_enable_buffer $scan_enable_hop
 
 # A lane's scan enable pin loads about 24 fF, so each gets a strong buffer
 # of its own beside the pin.

@@ -144,6 +144,8 @@ set scan_column        8.64
 set scan_enable_buffer BUFx6f_ASAP7_75t_R
 set scan_enable_fanout 24
 set scan_enable_span   60
+set scan_enable_reach  100
+set scan_enable_hop    80
 set lane_enable_buffer BUFx12f_ASAP7_75t_R
 set scan_exclude       {*stage1_q* *stage2_q*}
 

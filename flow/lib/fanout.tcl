@@ -82,3 +82,119 @@ proc buffer_static_net {port_name master fanout span prefix} {
   puts "fanout: $port_name drives [llength $loads] pins through [llength $region_buffer_names] buffers"
   return [llength $region_buffer_names]
 }
+
+# A load further than reach (x and y summed, in microns) from its leaf
+# buffer moves to the nearest leaf buffer of the tree.
+proc move_far_loads {prefix reach} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[iterm_named $inst Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match ${prefix}_* [[$iterm getInst] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    foreach iterm [[[iterm_named $leaf Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || [string match ${prefix}_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [iterm_location $iterm] x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance <= [dbu $reach]} {
+        continue
+      }
+      set nearest [nearest_instance $x $y $leaves]
+      lassign [$nearest getLocation] near_x near_y
+      if {$nearest ne $leaf && abs($x - $near_x) + abs($y - $near_y) < $distance} {
+        $iterm disconnect
+        $iterm connect [[iterm_named $nearest Y] getNet]
+        incr moved
+      }
+    }
+  }
+  puts "fanout: $moved loads of ${prefix}_* moved to a nearer leaf"
+}
+
+# Every leaf buffer of a region tree goes back to the centre of its loads,
+# since placement moves them with the cells around them. The buffers above
+# stay where placement put them, near their port.
+proc recentre_leaves {prefix} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${prefix}_(\\d+)\$" [$inst getName] -> index]} {
+      lappend buffers [list $index $inst]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $buffers] {
+    set inst  [lindex $entry 1]
+    set loads [lmap iterm [[[iterm_named $inst Y] getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}
+    }]
+    set leaf 1
+    foreach iterm $loads {
+      if {[string match ${prefix}_* [[$iterm getInst] getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf && [llength $loads] > 0} {
+      lassign [load_centre $loads] x y
+      $inst setLocation $x $y
+    }
+  }
+}
+
+# A tree net longer than hop (x and y summed, in microns) from its driver
+# to a buffer it drives gets repeaters spaced evenly along the way.
+proc repeat_long_tree_nets {prefix master hop} {
+  set block [ord::get_db_block]
+  set cell  [[ord::get_db] findMaster $master]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![string match ${prefix}_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] from_x from_y
+    foreach iterm [[[iterm_named $inst Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match ${prefix}_* [$load getName]]} {
+        continue
+      }
+      lassign [$load getLocation] to_x to_y
+      set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+      set count [expr {int(ceil($distance / double([dbu $hop]))) - 1}]
+      set input $iterm
+      set held [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      for {set step 1} {$step <= $count} {incr step} {
+        set name     ${prefix}_repeater_[llength $added]
+        set repeater [odb::dbInst_create $block $cell $name]
+        set net      [odb::dbNet_create $block ${name}_net]
+        set upstream [$input getNet]
+        $input disconnect
+        $input connect $net
+        [iterm_named $repeater Y] connect $net
+        [iterm_named $repeater A] connect $upstream
+        set fraction [expr {double($step) / ($count + 1)}]
+        $repeater setLocation [expr {int($to_x + ($from_x - $to_x) * $fraction)}] \
+                              [expr {int($to_y + ($from_y - $to_y) * $fraction)}]
+        $repeater setPlacementStatus PLACED
+        set input [iterm_named $repeater A]
+        lappend added $name
+      }
+      $load setDoNotTouch $held
+    }
+  }
+  if {[llength $added] > 0} {
+    set_dont_touch [get_cells $added]
+  }
+  puts "fanout: [llength $added] repeaters on the ${prefix}_* tree"
+}
