@@ -42,16 +42,20 @@ include flow/dpd_top/stages.mk
 # Pictures
 # ============================================================================
 
-PICTURES       := $(BUILD)/pictures/dpd_lane.place.png $(BUILD)/pictures/dpd_top.place.png
+PICTURES       := $(foreach level,dpd_lane dpd_top,$(foreach stage,place final,$(BUILD)/pictures/$(level).$(stage).png))
 
 pictures: $(PICTURES)
 
-$(BUILD)/pictures/%.place.png: $(BUILD)/%/place.odb flow/lib/picture.tcl
+# doc/pictures/dpd_top_final.png is a copy of the top's final picture.
+define layout_picture
+$(BUILD)/pictures/%.$(1).png: $(BUILD)/%/$(1).odb flow/lib/picture.tcl
 	@mkdir -p $(BUILD)/pictures
-	@LAYOUT_DEF=$(BUILD)/$*/place.def LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) -exit -no_splash flow/lib/picture.tcl > $(BUILD)/pictures/$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/pictures/$*.log; exit 1; }
-	@echo "picture $@"
+	@LAYOUT_DEF=$(BUILD)/$$*/$(1).def LAYOUT_PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit -no_splash flow/lib/picture.tcl > $(BUILD)/pictures/$$*.$(1).log 2>&1 \
+	  || { tail -20 $(BUILD)/pictures/$$*.$(1).log; exit 1; }
+	@echo "picture $$@"
+endef
+$(foreach stage,place final,$(eval $(call layout_picture,$(stage))))
 
 # ============================================================================
 # Floorplan check
