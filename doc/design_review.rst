@@ -50,14 +50,16 @@ testbench (``dpd_lane_tb``).
      - FIFO and ring handshake reset as one unit; ready gated by the raw
        clk_dsp reset and by a clk_tlm synchronizer that the reset clears
        without a clock edge.
-     - top ``test=reset_tlm`` and ``test=sweep_tlm``
+     - top ``test=reset_tlm``, ``test=sweep_tlm`` and
+       ``test=reset_repeat``
    * - R5
      - ``rst_dsp_n`` during a fetch leaves a half of two kernels and the
        delay line feeds pre-reset samples.
      - high
      - Valid bit per half and per delay stage; zero output while the live
        half is not valid.
-     - lane ``test=resets``; top ``test=reset_dsp``
+     - lane ``test=resets`` and ``test=start`` (random start state);
+       top ``test=reset_dsp`` and ``test=random_start``
    * - R6
      - One missing or extra tag makes every later tag meet the wrong set.
      - medium

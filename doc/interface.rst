@@ -290,6 +290,9 @@ Ring read of the store and fetches          Fetches and updates first; the read 
 Tag while the idle half is filling          Refused; the fill completes but leaves it not ready
 Tag during a blend                          Refused; the blend continues
 Ring access while the previous one runs     Refused (command bit 6)
+Counter clear and a count in one cycle      The event is kept, and the counter restarts from one
+PHASE_ERROR clear and a new phase error     The new error stays set
+Two streamers on one bank                   Never; each slot of a bank has one owning streamer
 ==========================================  ======================================================
 
 Within one clk_dsp cycle, each bank slot goes first to the streamer that

@@ -163,6 +163,16 @@ entry in a free slot of its bank, changes one tap field and writes the word
 back in the next free slot. So no report is in flight beside another, and
 no forwarding is needed.
 
+The read is granted in a cycle in which the bank number and the slot
+counter differ in bit 0, and its data returns four cycles later, when
+they differ in bit 0 again, so the write-back is granted in the cycle in
+which the data returns. The slot counter, the read pipeline and the engine
+leave the same synchronized clk_dsp reset together, and ring reads of the
+store never take a slot from the engine. The engine's WRITE state, which
+would hold a write that was not granted, is therefore never entered. It
+stays in the frozen RTL as a guard, and no test reaches it. From a random
+start state it can be occupied only before the reset reaches the engine.
+
 3.5 Ring node and crossings
 ---------------------------
 
@@ -171,7 +181,10 @@ crosses to clk_dsp by a four-phase request and acknowledge handshake with
 two-stage synchronizers. The telemetry FIFO and this handshake are each
 reset as one unit: a side leaves reset only after the other side has
 confirmed a clock edge in reset through a synchronizer. The ready output
-is gated by the raw reset, without a clock edge.
+is gated by the raw reset, without a clock edge. When the clk_dsp side
+asks for a new reset in the clk_tlm cycle in which it withdraws its
+acknowledge, the clk_tlm side goes from closing straight to a new request,
+and the port stays closed throughout, because the clk_dsp side holds it.
 
 3.6 SYSREF and resets
 ---------------------
@@ -208,7 +221,7 @@ listed in the following table.
 ========================================  ===================================
 Path                                      Budget
 ========================================  ===================================
-clk_dsp port to top registers             300 to 380 ps
+clk_dsp port to top registers             at most 380 ps, floor below
 clk_dsp port to each lane's clock pin     at most 190 ps
 Lane pin to lane clk_dsp registers        at most 220 ps (410 ps from port)
 Lane pin to clk_link registers            within 20 ps of the launching leaves
@@ -216,6 +229,18 @@ clk_link from the top port                at most 765 ps
 clk_dsp skew across both levels           at most 120 ps
 Skew per domain per partition             at most 60 ps
 ========================================  ===================================
+
+The first plan put a floor of 300 ps under the top's registers, derived
+from lane registers at their 410 ps budget less the 120 ps cross-level
+limit. The routed lanes clock their registers much earlier (their pins at
+about 110 ps and their own insertion under 200 ps at SS), so the floor is
+derived from the layout instead: the earliest top register may lie at
+most 120 ps before the latest lane register. The lane's input windows,
+which the floor protected, are proven by flat timing of both levels in
+each mode at SS, TT and FF (section 6.1). In shift mode every register of
+a partition is one clk_scan domain, so the lane's link registers, which
+take clk_scan through the link clock multiplexer alone, get buffers on
+that input that bring them to the mean arrival of the clk_dsp tree.
 
 5 Test
 ======
@@ -228,6 +253,24 @@ Datapath registers have no reset and control registers a synchronous one,
 because the kit has no scan flop with an asynchronous reset. Clock gates
 (``ICGx1``) and synchronizers are used only through their wrappers.
 
+The reset runs that the requirements ask for are named in the following
+table (``test=`` of the top testbench and of the lane testbench). The
+minimum lengths are those of section 8 of the interface document.
+
+=================================================  ====================================  =======================
+Case                                               Top runs                              Lane runs
+=================================================  ====================================  =======================
+Each reset alone in mid-traffic                    reset_dsp, reset_tlm, reset_ring      resets, start
+Access in the first cycle after each reset ends    reset_dsp, reset_tlm, reset_ring,     resets, start
+                                                   reset_repeat, random_start
+Minimum length, each reset alone                   reset_dsp, reset_tlm, reset_ring,     resets, start
+                                                   sweep_tlm, sweep_ring
+Minimum length, all resets together                reset_dsp, random_start               (one reset)
+From a random start state                          random_start                          start
+In each cycle of a transfer between clocks         sweep_tlm, sweep_ring, reset_repeat   start (each clk_link
+                                                                                         phase)
+=================================================  ====================================  =======================
+
 6 Budgets
 =========
 
@@ -239,11 +282,54 @@ uncertainty, and hold at SS, TT and FF with 8 ps, in both modes. Every
 SRAM input needs 50 ps of hold. SYSREF has 319 ps after its input delay,
 so it is captured beside its pin.
 
+The lane's port budgets count from the mean clock arrival at the lane's
+registers. They are derived from the routed top by flat timing of both
+levels, each with its own parasitics: at every lane input, the earliest
+data arrival is read at the top's driver and the latest at the lane's
+loads, each counted from the mean arrival at that lane's registers. The
+budgets and the windows that they must contain are listed in the
+following table.
+
+===============================  ======  ================  ======================
+Lane inputs                      Mode    Budget (ps)       Window measured (ps)
+===============================  ======  ================  ======================
+``sin_*``, ``scan_in*``          func    -70 to 400        21 to 386
+``fch_*``, ``kctl_*``            func    -50 to 380        55 to 358
+``sysref``                       func    -50 to 380        54 to 229
+``rst_dsp_n``                    func    -50 to 420        76 to 346
+``fch_*``, ``kctl_*``, others    shift   0 to 3200         33 to 351
+``sin_t*``, ``scan_in*``         shift   -100 to 3200      9 to 3145 (falling)
+===============================  ======  ================  ======================
+
+The windows are those of the release 1.0 build, each at the worst corner
+of its side. The synchronized reset gets a wider late
+budget than the other spine inputs, because it fans out from one top
+register to all eight lanes and the lane registers it once at its pin.
+
+The flat timing check compares each window with its budget at every
+corner, so a change of either level that moves a window outside its budget
+fails there. The top's own port budgets count from the mean arrival at the
+top's registers alone, as in the top's own timing, where each lane is a
+view.
+
 6.2 Hold buffers, Vt and drop
 -----------------------------
 
 Hold-fix buffers stay under 7% of the standard-cell area of each level,
-and are reported by cause: crossing, macro pins and scan shift. SLVT cells
+and are reported by cause: crossing, macro pins and scan shift. Each
+buffer is counted once, under the cause in its name. A repair pass
+repairs the hold ends of one cause while the ends of every other cause
+are left out of hold timing, and names each buffer that it adds after
+that cause. Routed repair names each of its buffers after the cause of
+the worst hold path through it, over both modes and all three corners. A
+buffer that also serves paths of another cause therefore stays with the
+cause that it was inserted for. Crossing covers paths between clocks (the
+lane's clk_dsp to clk_link transfer and the asynchronous crossings), paths
+from or to a port of the level, and, at the top, the lane boundary. Macro
+pins covers paths that end at a gain RAM, kernel bank or schedule RAM pin.
+Scan shift covers paths that only shift mode times. A path between two
+registers of one clock inside one partition fits none of the three, so
+its buffers are listed as within a domain and count in the total. SLVT cells
 stay at or below 25% of the cells of each level. Static IR drop is at most
 3% per rail, shared as 1% inside a lane and 2% in the top, with 1.5 mW per
 gain RAM, 3.0 mW per kernel bank and 1.0 mW per schedule RAM. The SRAM
