@@ -218,17 +218,17 @@ up the west spine and one along the south spine, with matched taps to the
 lanes' clock pins. The insertion and skew budgets at the slow corner are
 listed in the following table.
 
-========================================  ===================================
-Path                                      Budget
-========================================  ===================================
-clk_dsp port to top registers             at most 380 ps, floor below
-clk_dsp port to each lane's clock pin     at most 190 ps
-Lane pin to lane clk_dsp registers        at most 220 ps (410 ps from port)
-Lane pin to clk_link registers            within 20 ps of the launching leaves
-clk_link from the top port                at most 765 ps
-clk_dsp skew across both levels           at most 120 ps
-Skew per domain per partition             at most 60 ps
-========================================  ===================================
+========================================  ====================================  ========================
+Path                                      Budget                                Release 1.0 at SS
+========================================  ====================================  ========================
+clk_dsp port to top registers             at most 380 ps, floor below           278.4 to 303.1 ps
+clk_dsp port to each lane's clock pin     at most 190 ps                        106.6 to 112.0 ps
+Lane pin to lane clk_dsp registers        at most 220 ps (410 ps from port)     193.0 ps (305.0 ps)
+Lane pin to clk_link registers            within 20 ps of the launching leaves  +2.6 ps
+clk_link from the top port                at most 765 ps                        306.1 ps
+clk_dsp skew across both levels           at most 120 ps                        36.0 ps
+Skew per domain per partition             at most 60 ps                         33.1 ps (lane clk_scan)
+========================================  ====================================  ========================
 
 The first plan put a floor of 300 ps under the top's registers, derived
 from lane registers at their 410 ps budget less the 120 ps cross-level
@@ -351,4 +351,9 @@ SYSREF capture sit at the north end of the west spine. Lanes route on M1
 to M6 and the top on M1 to M7; M8 and M9 carry the top's grid. Channels
 between lanes are at most 10 um. The lane is 64% utilized and the top's
 own area 56%. The outline is derived from the first synthesis in the
-floorplan section of the run records.
+floorplan section of the run records. In release 1.0 the lane holds 21,853
+cells of 3,406 um2 at 64.5% (65.5% placed), and the top 29,808 cells of
+its own at 53.7% of its own area (57.0% placed). The top's grid runs M7
+straps at 2.7 um pitch over the lanes and 10.8 um elsewhere, and M8 and M9
+straps of 1.6 um at 10.8 and 21.6 um. The lane's grid runs M5 straps at
+2.16 um and M6 straps at 4.32 um.
