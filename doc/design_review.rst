@@ -84,7 +84,7 @@ testbench (``dpd_lane_tb``).
      - high
      - Multicycle path of two clk_dsp cycles (one for hold) to each
        clk_linkL on the sample outputs, with its reason.
-     - top sign-off timing (run 17); flat timing of both levels
+     - top sign-off timing (runs 28 and 30); flat timing of both levels
        (``check-flat``)
    * - R10
      - The cell setting was called a ceiling although the size check

@@ -10,39 +10,49 @@ Dombra-DPD integration notes
 ==========
 
 The chip receives the top ``dpd_top`` as a hard block, with the eight
-lanes merged into its layout. ``make handoff`` builds every view from a
-clean checkout. The views are listed in the following table.
+lanes merged into its layout. ``make handoff`` builds every view of both
+levels from a clean checkout, together with the hold-buffer reports. The
+views are listed in the following table.
 
-=========================================  ==================================================
-File                                       Content
-=========================================  ==================================================
-``build/dpd_top/final.gds``                layout with the lane GDS merged; the kernel banks
-                                           and schedule RAMs are empty cells named after the
-                                           kit's macros, to be replaced by the memory views
-``build/dpd_top/dpd_top.lef``              abstract of the top
-``build/dpd_top/dpd_top_CORNER.lib``       timing view per corner (slow, typical, fast)
-``build/dpd_top/final.v``                  netlist of the top, with ``dpd_lane`` instances
-``build/dpd_lane/final.v``                 netlist of the lane
-``build/dpd_top/final.spef``               parasitics of the top
-``build/dpd_lane/final.spef``              parasitics of the lane, for each instance
-``constraints/dpd_top.func.sdc``           functional mode
-``constraints/dpd_top.shift.sdc``          scan shift mode
-=========================================  ==================================================
+=============================================  ========================  =================================================
+File                                           Make target               Content
+=============================================  ========================  =================================================
+``build/dpd_top/final.gds``                    ``handoff``               layout with the lane GDS merged; the kernel banks
+                                                                         and schedule RAMs are empty cells named after the
+                                                                         kit's macros, to be replaced by the memory views
+``build/dpd_top/dpd_top.lef``                  ``handoff``               abstract of the top
+``build/dpd_top/dpd_top_CORNER.lib``           ``handoff``               timing view per corner (slow, typical, fast)
+``build/dpd_top/final.v``                      ``handoff``               netlist of the top, with ``dpd_lane`` instances
+``build/dpd_top/final.spef``                   ``handoff``               parasitics of the top
+``build/dpd_lane/final.gds``                   ``lane-final``            layout of the lane
+``build/dpd_lane/dpd_lane.lef``                ``lane-final``            abstract of the lane
+``build/dpd_lane/dpd_lane_CORNER.lib``         ``lane-final``            timing view of the lane per corner
+``build/dpd_lane/final.v``                     ``lane-final``            netlist of the lane
+``build/dpd_lane/final.spef``                  ``lane-final``            parasitics of the lane, for each instance
+``constraints/dpd_top.func.sdc``               (committed)               functional mode of the top
+``constraints/dpd_top.shift.sdc``              (committed)               scan shift mode of the top
+``constraints/dpd_lane.func.sdc``, ``.shift``  (committed)               both modes of the lane
+``build/checks/hold/dpd_top.txt``              ``check-hold``            hold-fix buffers of the top by cause
+``build/checks/hold/dpd_lane.txt``             ``check-hold``            hold-fix buffers of the lane by cause
+=============================================  ========================  =================================================
 
+The kit has one set of extraction rules, which serves the slow and the
+fast corner alike, so each level has one SPEF for all three corners.
 Each timing view is written in a session that loads only its own corner,
 from the functional constraints without port drivers, so that the chip's
 drivers are not counted twice. The constraints place port delays at the
 mean clock arrival of the registers behind the ports, through the
 ``at_mean_arrival`` procedure of the sign-off command (``sdc.tcl`` in its
 installation), which the chip's timing must provide or replace by the
-measured latency.
+measured latency of section 3.
 
 2 Outline and pins
 ==================
 
-The outline is an L whose notch, the northeast quarter of the bounding
-box, holds the JESD204C transmit link. The pins are placed as listed in the
-following table.
+The outline is an L of 352.512 by 423.360 um, whose notch of 176.256 by
+211.680 um, the northeast quarter of the bounding box, holds the JESD204C
+transmit link. The die covers 111,930 um2 (149,240 um2 in its bounding
+box). The pins are placed as listed in the following table.
 
 ==============================  ==========================  =======
 Pins                            Edge                        Layer
@@ -54,44 +64,127 @@ Pins                            Edge                        Layer
 ``clk_dsp``, ``rst_dsp_n``      inner corner of the L       M5
 telemetry, ring, ``sysref``     north edge of the west arm  M5
 scan and test controls          west edge above the banks   M4
+``VDD``, ``VSS``                every M9 strap              M9
 ==============================  ==========================  =======
 
 Pins on the notch edges end at the die's edge. The link must keep its own
 metal at least half a spacing from its edge there. Signal routing uses M1
-to M7; M8 and M9 carry the power grid, which the chip's grid joins on M9.
+to M7; M8 and M9 carry the power grid.
 
-3 Clocks, modes and resets
-==========================
+3 Clocks
+========
 
 The chip supplies clk_dsp at 1.41 GHz at the inner corner, clk_tlm
 (390.625 MHz), clk_ring (100 MHz) and, for test, clk_scan (100 MHz).
-``soutL_clk`` forwards each lane's clk_link to the link. The insertion
-budgets of section 4 of the specification (Dombra-DPD specification)
-apply from the clk_dsp pin.
+``soutL_clk`` forwards lane L's clk_link (705 MHz) to the link, with the
+rising edge on which ``soutL_data`` and ``soutL_valid`` change; the data
+meets a setup budget of 700 ps and a hold budget of 0 ps against that pin.
+The insertion and skew figures of the routed layouts, measured by the
+project's clock checks on the release 1.0 build, are listed in the
+following table (ps).
 
-Functional mode holds ``scan_mode`` and ``scan_en`` low. Scan shift mode
-sets both high and runs every flop on clk_scan. There are 80 chains: 16
-of the top's own and 8 in each lane, which enter and leave through the
-lane's pins on the outer edges. Each reset is asserted asynchronously and
-released by a synchronizer in its own domain, with the minimum lengths
-given in section 8 of the interface document (Dombra-DPD interface).
+===================================  ===============  =============  =============  =============
+Figure                               Limit            SS             TT             FF
+===================================  ===============  =============  =============  =============
+clk_dsp port to top registers        at most 380 ps   303.1          239.0          206.5
+clk_dsp port to lane clock pins      at most 190 ps   112.0          89.1           77.7
+clk_dsp port to lane registers       at most 650 ps   305.0          231.4          193.4
+clk_dsp port to lane link registers  at most 765 ps   306.1          229.5          188.8
+clk_dsp skew across both levels      at most 120 ps   36.0           35.7           38.5
+Top skew clk_dsp, tlm, ring, scan    at most 60 ps    24.7, 2.8,     22.3, 3.0,     21.7, 3.4,
+                                                      8.3, 24.7      7.4, 22.3      7.0, 21.7
+Lane skew clk_dsp, link, scan        at most 60 ps    30.6, 1.0,     22.2, 1.1,     19.2, 1.2,
+                                                      33.1           24.0           20.4
+``soutL_clk`` behind lane's clock    (reported)       22.6 to 67.5   16.7 to 52.7   13.4 to 44.9
+===================================  ===============  =============  =============  =============
 
-4 Reports for the chip
+The last row is the delay from each lane's ``sout_clk`` pin to the top's
+``soutL_clk`` port, which the data budget of 700 ps already spans.
+
+Functional mode holds ``scan_mode`` and ``scan_en`` low. Each reset is
+asserted asynchronously and released by a synchronizer in its own domain,
+with the minimum lengths given in section 8 of the interface document
+(Dombra-DPD interface).
+
+4 Port budgets
+==============
+
+Port budgets count from the mean clock arrival at the top's registers.
+The budgets of the top's ports are listed in the following table (inputs
+as the latest and earliest arrival after that edge, outputs as the time
+the chip needs before and after it).
+
+=================================  ======  ===============  ==================
+Ports                              Mode    Clock            Budget (ps)
+=================================  ======  ===============  ==================
+``sinL_*`` inputs and outputs      func    clk_dsp          0 to 250
+``soutL_*``                        func    ``soutL_clk``    0 to 700, at pin
+``sysref``                         func    clk_dsp          0 to 390
+``tlm_*``                          func    clk_tlm          0 to 1280
+``ring_*``                         func    clk_ring         0 to 4000
+every timed port                   shift   clk_scan         0 to 3000
+=================================  ======  ===============  ==================
+
+In shift the tester drives the chain and sample inputs from the falling
+edge of clk_scan, half a period from the capturing edge.
+
+5 Power
+=======
+
+The supplies enter over the full M9 straps (1.6 um wide at a 21.6 um
+pitch), which the chip's bumps or grid join. The static drop at the
+workload of the sign-off command, with each lane at its own power, is
+listed in the following table (release 1.0, runs 27 and 28). The limit
+is 3% per rail,
+shared as 1% inside a lane and 2% in the top.
+
+=========  =========  =========  ===========
+Rail       Lane       Top        Sum
+=========  =========  =========  ===========
+VDD        0.68%      1.68%      2.36%
+VSS        0.65%      1.42%      2.07%
+=========  =========  =========  ===========
+
+The top draws 644 mW in all, of which each lane draws 57.6 mW, at the
+sign-off command's workload with typical cells.
+
+6 Scan
+======
+
+Scan shift mode sets ``scan_mode`` and ``scan_en`` high and runs every
+flop on clk_scan. There are 80 chains on ``scan_in[79:0]`` and
+``scan_out[79:0]``: 16 of the top's own and 8 in each lane, which enter
+and leave through the lane's pins on the outer edges. Lockup latches
+separate the clock domains inside a chain. The chains invert, since the
+kit's scan flop has only an inverted output; the scan shift check flushes
+each chain with the expected polarity.
+
+7 Estimates
+===========
+
+The kernel banks, schedule RAMs and gain RAMs have typical timing views
+and no layout. Every figure that rests on them is an estimate: timing
+into and out of their pins at SS and FF (twice the derate covers the
+missing corners), their power (Liberty and the specification's 1.5, 3.0
+and 1.0 mW per macro) and the static drop that follows from it.
+
+8 Reports for the chip
 ======================
 
 The following checks give the figures that the chip's owners are
 expected to ask for. Each runs from ``make`` and fails on a target that
 is not met.
 
-=========================  ===============================================
+=========================  =====================================================
 Target                     Check
-=========================  ===============================================
-hold buffers by cause      ``check-top-hold`` and ``check-lane``
-insertion and skew         ``check-top-clocks``, ``check-lane``, ``check-flat``
-flat timing                ``check-flat`` (both netlists, each SPEF)
+=========================  =====================================================
+hold buffers by cause      ``check-hold``
+insertion and skew         ``check-lane-clocks``, ``check-top-clocks``, ``check-flat``
+flat timing                ``check-flat`` (both netlists, each SPEF, both modes)
+lane port windows          ``check-flat``
 scan chains                ``check-scan-shift``
 SLVT share                 ``check-cells``
-=========================  ===============================================
+=========================  =====================================================
 
 The open items of the sign-off stand in ``signoff/pending``; until it is
 empty, the block is not signed off.

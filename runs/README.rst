@@ -8,8 +8,8 @@ Runs
 
 Each run that decided something has a record in this folder. The runs are
 listed in the following table. ``signoff.csv`` holds the main figures of
-runs 16 and 17, as the sign-off command wrote them with ``--record``;
-its record check compares later runs with it. Slacks are at SS for setup and the worst
+runs 27 and 28 (release 1.0), as the sign-off command wrote them with
+``--record``; its record check compares later runs with it. Slacks are at SS for setup and the worst
 corner for hold; a dash marks a figure that the run did not reach.
 
 ====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
@@ -57,3 +57,29 @@ The DRC column of runs 11 to 17 counts the router's markers besides the
 1,060 that it places between the notch pins and the die's edge (record
 R04); sign-off's own DRC and routing checks pass on every routed run.
 
+The closure of both levels (record R07) followed. Runs 18 to 26 judged
+single checks or a level's own run; runs 27 to 30 are release 1.0. Their
+figures are listed in the following table.
+
+====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
+Run   Level     Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Cell area um2  Record
+====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
+18    both      flat timing     +6.0        0          +7.7       .         .      .              r07_closure
+19    dpd_lane  sign-off 9      +8.8        0          +1.9       0         0      3,384          r07_closure
+20    dpd_top   IR check        .           .          .          .         .      .              r07_closure
+21    dpd_lane  sign-off 10     .           .          .          0         0      .              r07_closure
+22    dpd_top   DRC check       .           .          .          .         0      .              r07_closure
+23    dpd_lane  sign-off 11     +2.6        0          +3.4       0         0      3,406          r07_closure
+24    dpd_top   slack, IR       pass        0          pass       .         .      .              r07_closure
+25    dpd_top   electrical      pass        0          pass       .         .      .              r07_closure
+26    dpd_top   electrical      pass        0          pass       .         .      .              r07_closure
+27    dpd_lane  release record  +2.6        0          +3.4       0         0      3,406          r07_closure
+28    dpd_top   release record  +21.9       0          +4.0       0         0      7,060          r07_closure
+29    dpd_lane  release         +2.6        0          +3.4       0         0      3,406          r07_closure
+30    dpd_top   release         +21.9       0          +4.0       0         0      7,060          r07_closure
+====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
+
+Run 18 is the flat timing check on the layout of the CI build of commit
+edc556a, with the top's port budgets counted from its own registers.
+Runs 20, 22, 24, 25 and 26 ran single checks of the sign-off command
+(``--only``) with their own output folders.

@@ -1,30 +1,30 @@
 name,figure,value
 dpd_lane,bench_lane_gsps,1.41004
-dpd_lane,cell_area_um2,3418.69
+dpd_lane,cell_area_um2,3406.15
 dpd_lane,core_area_um2,6481.33
 dpd_lane,die_area_um2,6732.46
 dpd_lane,excepted_endpoints,0
 dpd_lane,exceptions,6
-dpd_lane,hold_slack_ns,-0.015035
+dpd_lane,hold_slack_ns,0.003382
 dpd_lane,period_ns,0.7092
-dpd_lane,power_mw,57.6362
-dpd_lane,setup_slack_ns,0.001633
+dpd_lane,power_mw,57.5595
+dpd_lane,setup_slack_ns,0.002562
 dpd_lane,synth_cells,21853
 dpd_lane,timed_endpoints,13184
-dpd_lane,wire_length_um,100637
+dpd_lane,wire_length_um,101417
 dpd_top,bench_lane_gsps,1.41004
 dpd_top,bench_link_latency_cycles,15
-dpd_top,cell_area_um2,6701.03
+dpd_top,cell_area_um2,7060.22
 dpd_top,core_area_um2,147568
 dpd_top,die_area_um2,149239
-dpd_top,excepted_endpoints,1461
+dpd_top,excepted_endpoints,1437
 dpd_top,exceptions,21
-dpd_top,hold_slack_ns,0.005587
+dpd_top,hold_slack_ns,0.003986
 dpd_top,max_delays_ns,13.2692
 dpd_top,multicycles,3
 dpd_top,period_ns,0.7092
-dpd_top,power_mw,642.482
-dpd_top,setup_slack_ns,0.022002
-dpd_top,synth_cells,29753
-dpd_top,timed_endpoints,39726
-dpd_top,wire_length_um,1.15484e+06
+dpd_top,power_mw,643.816
+dpd_top,setup_slack_ns,0.021943
+dpd_top,synth_cells,29808
+dpd_top,timed_endpoints,39702
+dpd_top,wire_length_um,1.17856e+06
