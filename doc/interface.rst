@@ -279,21 +279,21 @@ store are not cleared by any reset.
 The outcome where two requests meet on one address or resource is listed
 in the following table.
 
-==========================================  ======================================================
-Case                                        Outcome
-==========================================  ======================================================
-Fetch and report update on one bank         The fetch has the slot; the update waits for a free one
-Fetch and update on one set                 No lock; each word is read wholly old or wholly new
-Two reports on one entry                    Applied in order; the second reads the first's result
-Ring write and sequencer read of a schedule The read has the cycle; the write waits, then is done
-Ring read of the store and fetches          Fetches and updates first; the read waits for a slot
-Tag while the idle half is filling          Refused; the fill completes but leaves it not ready
-Tag during a blend                          Refused; the blend continues
-Ring access while the previous one runs     Refused (command bit 6)
-Counter clear and a count in one cycle      The event is kept, and the counter restarts from one
-PHASE_ERROR clear and a new phase error     The new error stays set
-Two streamers on one bank                   Never; each slot of a bank has one owning streamer
-==========================================  ======================================================
+============================================  ======================================================
+Case                                          Outcome
+============================================  ======================================================
+Fetch and report update on one bank           The fetch has the slot; the update waits for a free one
+Fetch and update on one set                   No lock; each word is read wholly old or wholly new
+Two reports on one entry                      Applied in order; the second reads the first's result
+Ring write and sequencer read of a schedule   The read has the cycle; the write waits, then is done
+Ring read of the store and fetches            Fetches and updates first; the read waits for a slot
+Tag while the idle half is filling            Refused; the fill completes but leaves it not ready
+Tag during a blend                            Refused; the blend continues
+Ring access while the previous one runs       Refused (command bit 6)
+Counter clear and a count in one cycle        The event is kept, and the counter restarts from one
+PHASE_ERROR clear and a new phase error       The new error stays set
+Two streamers on one bank                     Never; each slot of a bank has one owning streamer
+============================================  ======================================================
 
 Within one clk_dsp cycle, each bank slot goes first to the streamer that
 owns it, then to the update engine, then to a ring read of the store.
@@ -305,15 +305,15 @@ Each reset is asserted asynchronously at its port and is released and
 applied through a synchronizer in its own domain. The minimum length of
 each, with its clock running, is listed in the following table.
 
-=============  ===============================  ===========================================================
-Reset          Minimum length                   Clears
-=============  ===============================  ===========================================================
-``rst_dsp_n``  8 clk_dsp cycles                 lanes (both halves invalid, pipeline valid bits, phase),
-                                                sequencers, streamers, update engine, registers,
-                                                the clk_dsp side of both crossings
-``rst_tlm_n``  8 clk_tlm cycles                 the telemetry FIFO, on both sides
-``rst_ring_n`` 8 clk_ring cycles                the ring node and the clk_ring side of its handshake
-=============  ===============================  ===========================================================
+==============  ===============================  ===========================================================
+Reset           Minimum length                   Clears
+==============  ===============================  ===========================================================
+``rst_dsp_n``   8 clk_dsp cycles                 lanes (both halves invalid, pipeline valid bits, phase),
+                                                 sequencers, streamers, update engine, registers,
+                                                 the clk_dsp side of both crossings
+``rst_tlm_n``   8 clk_tlm cycles                 the telemetry FIFO, on both sides
+``rst_ring_n``  8 clk_ring cycles                the ring node and the clk_ring side of its handshake
+==============  ===============================  ===========================================================
 
 A reset of one domain alone has these effects in the others:
 

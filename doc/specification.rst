@@ -40,7 +40,7 @@ taken from p = xi^2 + xq^2 (32 bits, unsigned):
 
   i = 63 when bit 30 or bit 31 of p is set, else bits 29:24 of p.
 
-A full-scale circle (|x| = 32767, p = 1,073,676,289) reaches entry 63, and
+A full-scale circle (magnitude 32767, p = 1,073,676,289) reaches entry 63, and
 the index grows with p over the whole table. Worked values are listed in
 the following table.
 
