@@ -149,6 +149,10 @@ signoff``) ended as follows:
    hold_buffers: PASS: 2.73% under 7%
    hold_buffers: PASS: 1.07% under 7%
 
+``make handoff`` on the same build then wrote the top's LEF and its three
+timing views (one corner a session) beside the lane's, and the hold-buffer
+reports of both levels.
+
 The clone had no locked folder beside it, so ``lock`` was not applicable
 there; ``signoff lock`` passes in the project's own checkout.
 
