@@ -26,6 +26,7 @@ FLOORPLAN_CHECK       ?=
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 .PHONY: all versions synth synth-lane synth-top sim bench early equiv check signoff model ci ci-flow ci-floorplan FORCE
 all: synth

@@ -251,20 +251,31 @@ following table; other addresses read 0 and ignore writes.
 =======================  ==============  ======  ==========  ==========================================
 Address                  Name            Access  Reset       Content
 =======================  ==============  ======  ==========  ==========================================
-0x0000                   ID              RO      0x44500001  design identifier
+0x0000                   ID              RO      0x44500002  design identifier, revision 1.1
 0x0001                   LANE_ENABLE     RW      0x000000FF  bit L enables lane L
 0x0002                   SYSREF_REARM    WO      .           1 in bit L re-arms lane L; reads 0
 0x0003                   PHASE_ERROR     RW1C    0           bit L: a later SYSREF missed the phase
 0x0004                   PHASE_LOCKED    RO      0           bit L: lane L has taken its phase
 0x0005                   TLM_COUNT       RC      0           reports applied; a read or write clears
+0x0006                   TLM_SATURATED   RC      0           clamped add reports (revision 1.1)
 0x0010 + L               LANE_COUNT      RC      0           bits 15:0 accepted, 31:16 refused tags
 0x0018 + L               LANE_STATUS     RO      0           bits 2:0 last refused beam, bit 8 ready
 0x1000 + 0x100 L + e     SCHEDULE        RW      .           entry e (0 to 255) of lane L's schedule
 0x4000 + 0x100 s + 4e+t  STORE           RO      .           bits 27:0 hold tap t of entry e of set s
 =======================  ==============  ======  ==========  ==========================================
 
-The counters wrap. A read of LANE_COUNT or TLM_COUNT returns the count and
-clears it, and a write also clears TLM_COUNT; an event in the clearing
+ID read 0x44500001 in revision 1.0, in which address 0x0006 was unmapped.
+TLM_SATURATED is new in revision 1.1.
+
+TLM_SATURATED counts in bits 15:0 the applied add reports (op 0) in which
+the I part, the Q part or both were clamped to the 14-bit signed range. A
+report in which both parts clamp counts once. A sum that lands exactly on
+-8192 or +8191 is not clamped and does not count, and write reports (op 1)
+never count. Bits 31:16 read 0.
+
+The other counters wrap, but TLM_SATURATED holds at 0xFFFF. A read of
+LANE_COUNT, TLM_COUNT or TLM_SATURATED returns the count and clears it, and
+a write also clears TLM_COUNT and TLM_SATURATED; an event in the clearing
 cycle is kept, so the count restarts at 1. A write to PHASE_ERROR in the
 cycle of a new phase error leaves that bit set. STORE reads return zero in
 bits 31:28, and writes to STORE are answered and ignored. A schedule entry holds the set in bits 5:0, the beam in
@@ -323,7 +334,9 @@ A reset of one domain alone has these effects in the others:
   answered, never half done; the ring keeps forwarding. ``soutL_clk``
   stops low and restarts at release.
 * ``rst_tlm_n``: the FIFO is emptied as a unit; no report is applied twice.
-  Lanes and the ring are not affected.
+  Lanes and the ring are not affected. The reports that it drops are never
+  applied, so neither TLM_COUNT nor TLM_SATURATED counts them, and neither
+  register is cleared.
 * ``rst_ring_n``: the ring output is idle (frame low, data zero) during the
   reset and for 8 cycles after; an access that had reached the clk_dsp side
   completes there, and its answer is dropped.
