@@ -28,7 +28,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 
-.PHONY: all versions synth synth-lane synth-top sim bench early equiv check signoff model ci ci-flow ci-floorplan FORCE
+.PHONY: all versions synth synth-lane synth-top synth-eco1 sim bench early equiv check signoff model ci ci-flow ci-floorplan FORCE
 all: synth
 
 versions:
@@ -84,6 +84,21 @@ $(SYNTH_DIR)/%/synth.v: $(STAMPS)/synth-%.sha256
 	echo "synthesis of $* took $$(( $$(date +%s) - start )) s"
 	@python3 scripts/cell_report.py $@ --top $* --limits signoff/$*.limits.toml \
 	  --macros $(sort $(MACROS_dpd_top) $(MACROS_dpd_lane)) --slvt-max-pct $(SLVT_MAX_PCT) || true
+
+# The top after functional ECO 1: the patched copy of the RTL, synthesized
+# as the release's top is, gives the reference of the ECO's equivalence.
+ECO1_SYNTH_DIR := $(BUILD)/eco1/synth/dpd_top
+ECO1_RTL        = $(addprefix $(BUILD)/eco1/src/,$(RTL_dpd_top))
+
+synth-eco1: $(ECO1_SYNTH_DIR)/synth.v
+
+$(STAMPS)/synth-eco1.sha256: $(BUILD)/eco1/dpd_top.json $(LANE_LIBERTY) FORCE
+	@$(call content_stamp,$@,$(ECO1_RTL) $(SDC_dpd_top) $(SYNTH_SCRIPTS) $(SYNTH_MACRO_LIBS_dpd_top),$(call synth_settings,dpd_top))
+
+$(ECO1_SYNTH_DIR)/synth.v: $(STAMPS)/synth-eco1.sha256
+	@echo "synthesis of dpd_top after ECO 1"
+	@rm -rf $(ECO1_SYNTH_DIR)/stages
+	@$(call synth_run,dpd_top,$(SDC_dpd_top),$(ECO1_RTL),$(ECO1_SYNTH_DIR))
 
 # ============================================================================
 # Simulation
@@ -182,8 +197,12 @@ check-scripts: FORCE
 # Full sign-off
 # ============================================================================
 # Every level is rebuilt to GDS, lane first, each in a make call of its own
-# so that the top's synthesis finds the lane's views. The levels are then
-# judged one run at a time.
+# so that the top's synthesis finds the lane's views; functional ECO 1
+# follows on the released top. The levels and the ECO are then judged one
+# run at a time.
+SIGNOFF_CONFIGS := $(LEVELS) dpd_top_eco1
+FLOW_SIGNOFF_TARGETS_eco1 ?=
+
 signoff:
 	@for level in $(LEVELS); do \
 	  targets="$(FLOW_SIGNOFF_TARGETS_dpd_lane)"; \
@@ -191,12 +210,15 @@ signoff:
 	  test -n "$$targets" || { echo "signoff: the flow defines no layout targets for $$level"; exit 1; }; \
 	  $(MAKE) $(SYNTH_DIR)/$$level/synth.v $$targets; \
 	done
+	@test -n "$(FLOW_SIGNOFF_TARGETS_eco1)" || { echo "signoff: the flow defines no layout targets for ECO 1"; exit 1; }
+	@$(MAKE) $(ECO1_SYNTH_DIR)/synth.v $(FLOW_SIGNOFF_TARGETS_eco1)
 	@failed=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-$$level.log || true; \
-	  tail -1 $(BUILD)/signoff-$$level.log | grep -q '^SIGNOFF PASS' || failed=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-$$config.log || true; \
+	  tail -1 $(BUILD)/signoff-$$config.log | grep -q '^SIGNOFF PASS' || failed=1; \
 	done; \
 	$(MAKE) check || failed=1; \
+	$(MAKE) check-eco || failed=1; \
 	exit $$failed
 
 # Unit tests of the bit-exact reference model

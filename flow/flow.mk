@@ -37,6 +37,7 @@ endef
 
 include flow/dpd_lane/stages.mk
 include flow/dpd_top/stages.mk
+include flow/dpd_top_eco1/stages.mk
 
 # ============================================================================
 # Pictures
