@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk : flat timing, scan shift, clocks and hold buffers
+# checks.mk : flat timing, scan shift, clocks, hold buffers, ECO top
 # ----------------------------------------------------------------------------
 
 CHECKS_DIR             := $(BUILD)/checks
@@ -10,10 +10,11 @@ HOLD_MAX_PCT           := 7
 .PHONY: check-flat check-scan-shift check-top-clocks check-hold
 .PHONY: check-flat-scripts check-scan-shift-scripts check-top-clocks-scripts check-hold-scripts
 .PHONY: check-lane-clocks check-lane-clocks-scripts
+.PHONY: check-scan-shift-top check-hold-top check-cells-top check-floorplan-top check-eco check-eco-scripts
 
 check-flat check-top-clocks check-flat-scripts check-top-clocks-scripts: PNR_THREADS := $(CHECK_THREADS)
 check-lane-clocks check-lane-clocks-scripts: PNR_THREADS := $(CHECK_THREADS)
-check-scan-shift check-scan-shift-scripts: SIM_THREADS := $(CHECK_THREADS)
+check-scan-shift check-scan-shift-scripts check-scan-shift-top: SIM_THREADS := $(CHECK_THREADS)
 
 # ============================================================================
 # Inputs
@@ -258,6 +259,83 @@ check-hold-scripts: $(CHECK_LANE_VIEWS)/dpd_lane.lef
 	@$(call hold_case,dpd_top,tests/cases/hold_unparsed_net.def,unparsed net)
 	@$(call hold_case,dpd_lane,$(HOLD_DIR)/missing.def,is missing)
 	@echo "check-hold-scripts: every hold buffer case failed on its bad input"
+
+# ============================================================================
+# Top alone
+# ============================================================================
+
+# The top's checks on the files that CHECK_* name, for a top that changes
+# while the lane stays as it is
+check-scan-shift-top: $(CHECK_LAYOUTS)
+	@$(call scan_check,dpd_top,$(CHECKS_DIR)/scan/dpd_top,)
+
+check-hold-top: $(CHECK_LAYOUTS)
+	@$(call hold_run,dpd_top,$(CHECK_DEF_dpd_top),$(HOLD_DIR)/dpd_top.txt)
+
+check-cells-top: $(CHECK_LAYOUTS)
+	@mkdir -p $(CHECKS_DIR)/cells
+	@$(PYTHON) scripts/cell_report.py $(CHECK_NETLIST_dpd_top) --top dpd_top --limits signoff/dpd_top.limits.toml \
+	  --macros $(sort $(MACROS_dpd_top) $(MACROS_dpd_lane)) --slvt-max-pct $(SLVT_MAX_PCT) \
+	  | tee $(CHECKS_DIR)/cells/dpd_top.txt
+
+# The routed DEF against the floorplan and scan targets, and the bad inputs
+# made from it
+check-floorplan-top: $(CHECK_LAYOUTS)
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	@failed=0; \
+	$(PYTHON) scripts/check_floorplan.py dpd_top $(CHECK_DEF_dpd_top) --lef $(CHECK_LANE_VIEWS)/dpd_lane.lef \
+	  | tee $(CHECKS_DIR)/floorplan/dpd_top.txt || failed=1; \
+	$(PYTHON) scripts/check_floorplan.py dpd_top $(CHECK_DEF_dpd_top) --lef $(CHECK_LANE_VIEWS)/dpd_lane.lef \
+	  --bad-inputs $(CHECKS_DIR)/floorplan/bad_inputs | tee $(CHECKS_DIR)/floorplan/bad_inputs.txt || failed=1; \
+	exit $$failed
+
+# ============================================================================
+# Functional ECO
+# ============================================================================
+
+# The ECO's routed top replaces the release top and the lane stays as
+# released. The reports go to a folder of their own, so that the release's
+# reports stay.
+CHECK_ECO_LAYOUT       ?= $(BUILD)/dpd_top_eco1
+CHECK_ECO_DIR          ?= $(BUILD)/checks/dpd_top_eco1
+CHECK_ECO_TARGETS      := check-flat check-top-clocks check-hold-top check-scan-shift-top \
+                          check-cells-top check-floorplan-top
+CHECK_ECO_INPUTS        = CHECKS_DIR=$(CHECK_ECO_DIR) CHECK_LAYOUTS= \
+                          CHECK_NETLIST_dpd_top=$(CHECK_ECO_LAYOUT)/final.v \
+                          CHECK_SPEF_dpd_top=$(CHECK_ECO_LAYOUT)/final.spef \
+                          CHECK_CHAINS_dpd_top=$(CHECK_ECO_LAYOUT)/reports/scan_chains.txt \
+                          CHECK_DATABASE_dpd_top=$(CHECK_ECO_LAYOUT)/final.odb \
+                          CHECK_DEF_dpd_top=$(CHECK_ECO_LAYOUT)/final.def
+
+# Each check runs in a make call of its own with the ECO's files, and the
+# target fails if any of them failed. Nothing is built here, so a missing
+# file fails the check that reads it.
+check-eco:
+	@failed=0; start=$$(date +%s); \
+	for target in $(CHECK_ECO_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target $(CHECK_ECO_INPUTS); then \
+	    echo "check-eco: $$target passed"; \
+	  else \
+	    echo "check-eco: $$target FAILED"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "check-eco: $$failed of $(words $(CHECK_ECO_TARGETS)) checks failed after $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+
+# The ECO's repair buffers carry its prefix. One without a cause and one
+# with an unknown cause must fail, named ones count by their cause, and the
+# ECO's gates named hold are no buffers.
+check-eco-scripts:
+	@mkdir -p $(HOLD_DIR)
+	@$(call hold_case,dpd_lane,tests/cases/hold_eco_unnamed.def,no named cause)
+	@$(call hold_case,dpd_lane,tests/cases/hold_eco_unknown_cause.def,unknown cause)
+	@$(call hold_run,dpd_top,tests/cases/hold_eco_named.def,) > $(HOLD_DIR)/hold_eco_named.log 2>&1 \
+	  || { tail -3 $(HOLD_DIR)/hold_eco_named.log; echo "check-eco-scripts: hold_buffers.py failed on named ECO buffers"; exit 1; }
+	@grep -E '^added +2 hold buffers of 0\.13 um2 named eco1_\*$$' $(HOLD_DIR)/hold_eco_named.log
+	@for cause in port macro shift; do grep -E "^$$cause +1 " $(HOLD_DIR)/hold_eco_named.log; done
+	@grep -E '^crossing +2 +0\.13 ' $(HOLD_DIR)/hold_eco_named.log
+	@grep -E '^total +3 ' $(HOLD_DIR)/hold_eco_named.log
+	@echo "check-eco-scripts: ECO hold buffers are counted by cause, and fail without one"
 
 CHECK_TARGETS += check-flat check-flat-scripts check-scan-shift check-scan-shift-scripts \
                  check-lane-clocks check-lane-clocks-scripts check-top-clocks check-top-clocks-scripts \

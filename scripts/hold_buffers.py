@@ -18,6 +18,13 @@ GROUP_OF = {"crossing": "crossing", "port": "crossing", "macro": "macro pins",
 
 HOLD_NAME = re.compile(r"^hold_(?P<cause>[a-z_]+?)_\d+$")
 HOLD_LIKE = re.compile(r"^(eco_)?hold")
+
+# A functional ECO puts its prefix in front of its repair buffers' names
+# (eco1_hold_port_0), so that they count by cause like the release's. Its
+# logic may also name a gate hold (a count that holds at all ones), so a
+# name with the prefix marks a hold buffer only on a buffer cell.
+ECO_PREFIX = re.compile(r"^eco\d+_")
+BUFFER = re.compile(r"^(BUF|HB)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD = ("_R", "_L", "_SL", "_SRAM")
 COMPONENT = re.compile(r"^-\s+(?P<name>\S+)\s+(?P<master>\S+)(\s+\+.*)?\s*;$")
@@ -196,6 +203,7 @@ def main():
     cell_count = 0
     masters = {}
     buffers = []
+    added = []
     for name, master in components(section(text, "COMPONENTS", args.def_file)):
         if master not in sizes:
             fail(f"{name} is a {master}, which no LEF gives")
@@ -204,12 +212,16 @@ def main():
             continue
         cell_area += sizes[master]
         cell_count += 1
-        named = HOLD_NAME.match(name)
+        prefix = ECO_PREFIX.match(name)
+        own_name = name[prefix.end():] if prefix and BUFFER.match(master) else name
+        named = HOLD_NAME.match(own_name)
         if named:
             if named.group("cause") not in CAUSES:
                 fail(f"{name} names an unknown cause")
             buffers.append((name, named.group("cause"), sizes[master]))
-        elif HOLD_LIKE.match(name):
+            if own_name != name:
+                added.append((prefix.group(0), sizes[master]))
+        elif HOLD_LIKE.match(own_name):
             fail(f"{name} is a hold buffer of no named cause")
     if cell_area == 0.0:
         fail("no standard cells found")
@@ -227,9 +239,12 @@ def main():
 
     lines = [f"Hold-fix buffers of {design.group(1)}",
              f"layout   {args.def_file}",
-             f"cells    {cell_count} standard cells of {cell_area:.2f} um2, without taps, fillers and decaps",
-             "",
-             f"{'cause':<16}{'buffers':>8}{'area um2':>11}{'of cells':>10}"]
+             f"cells    {cell_count} standard cells of {cell_area:.2f} um2, without taps, fillers and decaps"]
+    if added:
+        prefixes = ", ".join(sorted({f"{prefix}*" for prefix, _ in added}))
+        lines.append(f"added    {len(added)} hold buffers of {sum(area for _, area in added):.2f} um2 named {prefixes}")
+    lines += ["",
+              f"{'cause':<16}{'buffers':>8}{'area um2':>11}{'of cells':>10}"]
     for cause, (count, area) in by_cause.items():
         lines.append(f"{cause:<16}{count:>8}{area:>11.2f}{100 * area / cell_area:>9.2f}%")
     lines += ["", f"{'group':<16}{'buffers':>8}{'area um2':>11}{'of cells':>10}"]
