@@ -228,24 +228,96 @@ model:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-CI_STEPS       := model bench synth ci-flow early equiv check ci-floorplan
+CI_DIR         := $(BUILD)/ci
+
+# Steps side by side, each of at most four threads
+CI_JOBS        := 4
+
+# Steps in the order of the report
+CI_STEPS       := model $(addprefix bench-,$(LEVELS)) synth lane-final layout-top ci-flow \
+                  $(addprefix early-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(CHECK_TARGETS) ci-floorplan \
+                  eco-src eco-formal eco-formal-scripts eco-bench
+
+# The layout steps run one after another, and eco-src makes the patched
+# copy of the ECO. Every other step takes the files that they build as they
+# are (make -o), so that no two makes walk the same content stamps at once.
+CI_BUILD_STEPS := synth lane-final layout-top ci-flow eco-src
+CI_BUILT       := $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)/synth.v $(BUILD)/$(level)/place.odb \
+                    $(BUILD)/$(level)/final.odb) $(BUILD)/dpd_lane/final.gds $(LANE_VIEWS) $(ECO_DESIGN)
+
+# Checks of the lane's layout alone, and checks of test cases alone
+CI_LANE_CHECKS := $(filter check-lane-clocks check-lane-clocks-scripts check-scan-shift-scripts check-hold-scripts,$(CHECK_TARGETS))
+CI_CASE_CHECKS := $(filter check-scripts flow-slack-scripts,$(CHECK_TARGETS))
+
+.PHONY: ci-steps ci-flow-missing ci-floorplan-missing
 
 # The layout runs as far as it goes; a step that the flow lacks fails.
-ci-flow:
-	$(if $(FLOW_CI_TARGETS),$(MAKE) $(FLOW_CI_TARGETS),@echo "ci-flow: the flow defines no layout targets"; exit 1)
+ci-flow: $(or $(FLOW_CI_TARGETS),ci-flow-missing)
+ci-flow-missing:
+	@echo "ci-flow: the flow defines no layout targets"; exit 1
 
-ci-floorplan:
-	$(if $(FLOORPLAN_CHECK),$(MAKE) $(FLOORPLAN_CHECK),@echo "ci-floorplan: the flow defines no floorplan check"; exit 1)
+ci-floorplan: $(or $(FLOORPLAN_CHECK),ci-floorplan-missing)
+ci-floorplan-missing:
+	@echo "ci-floorplan: the flow defines no floorplan check"; exit 1
 
-# Every step runs, and the run fails if any step failed.
+# Steps wait for the steps that build their inputs. The lane's steps also
+# wait for the top's placement, because make gives a freed slot to a step
+# that it has already picked, and the top's routing must not wait for one.
+ci-step-lane-final: ci-step-synth
+ci-step-layout-top: ci-step-lane-final
+ci-step-ci-flow: ci-step-layout-top
+$(addprefix ci-step-,early-dpd_top ci-floorplan early-dpd_lane equiv-dpd_lane $(CI_LANE_CHECKS)): ci-step-layout-top
+$(addprefix ci-step-,equiv-dpd_top $(filter-out $(CI_LANE_CHECKS) $(CI_CASE_CHECKS),$(CHECK_TARGETS))): ci-step-ci-flow
+ci-step-eco-formal ci-step-eco-formal-scripts ci-step-eco-bench: ci-step-eco-src
+
+# The lane's and the top's clock checks write the same lane clock report.
+# The top's bad inputs write theirs in a folder of their own, so that they
+# can run beside the top's check.
+ci-step-check-top-clocks: ci-step-check-lane-clocks
+CI_SETTINGS_check-top-clocks-scripts := CLOCKS_DIR=$(CHECKS_DIR)/clocks_cases
+
+# A failing check passes where signoff/pending lists it, as in make check.
+ci_listed       = $(if $(filter $(1),$(filter-out %-scripts,$(CHECK_TARGETS))),grep -q '^$(1) ' signoff/pending,false)
+
+# A step never fails its make, so that every step runs; the result file
+# holds the verdict, the time taken and the start and end in the run.
+ci-step-%: FORCE
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); origin=$${CI_START:-$$start}; \
+	if $(MAKE) -k --no-print-directory $(if $(filter $*,$(CI_BUILD_STEPS)),,$(addprefix -o ,$(CI_BUILT))) \
+	     $(CI_SETTINGS_$*) $* > $(CI_DIR)/$*.log 2>&1; then \
+	  result=passed; \
+	elif $(call ci_listed,$*); then \
+	  result=passed; echo "check: $* fails and is listed in signoff/pending" >> $(CI_DIR)/$*.log; \
+	else \
+	  result=FAILED; \
+	fi; \
+	end=$$(date +%s); \
+	echo "$$result $$((end - start)) $$((start - origin)) $$((end - origin))" > $(CI_DIR)/$*.result; \
+	echo "ci: $* $$result after $$((end - start)) s, $$((start - origin)) s to $$((end - origin)) s into the run"
+
+# The long chains are named first, so that make starts them first.
+CI_FIRST       := ci-flow check-top-clocks-scripts bench-dpd_top eco-bench early-dpd_top check-flat check-top-clocks
+ci-steps: $(addprefix ci-step-,$(filter $(CI_STEPS),$(CI_FIRST)) $(CI_STEPS))
+
+# Every step runs, side by side where its inputs allow, and the run fails
+# if any step failed. The logs follow in the order of the steps.
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	CI_START=$$start $(MAKE) -k -j $(CI_JOBS) --no-print-directory ci-steps || true; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== ci: $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) -k --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); result=FAILED; fi; \
-	  echo "=== ci: $$step $$result after $$(( $$(date +%s) - start )) s"; \
+	  cat $(CI_DIR)/$$step.log 2>/dev/null || true; \
+	  if [ -s $(CI_DIR)/$$step.result ]; then \
+	    read -r result seconds from to < $(CI_DIR)/$$step.result; \
+	    echo "=== ci: $$step $$result after $$seconds s ($$from s to $$to s)"; \
+	  else \
+	    result=FAILED; echo "=== ci: $$step FAILED: it did not finish"; \
+	  fi; \
+	  if [ $$result = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
+	echo "ci: $(CI_JOBS) steps at a time, $$(( $$(date +%s) - start )) s in all"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
