@@ -6,7 +6,10 @@ ECO1_LAYOUT    := $(BUILD)/dpd_top_eco1
 ECO1_LIBRARY   := flow/dpd_top_eco1/patch_lib.tcl flow/dpd_top/setup.tcl tools/eco_hooks.tcl
 LAYOUT_INPUTS_dpd_top_eco1 = $(LAYOUT_INPUTS_dpd_top) $(ECO1_LIBRARY)
 
-# The ECO starts from the released top's routed database and parasitics.
+# The ECO starts from the released top's routed database and parasitics,
+# which the release's final stage writes beside its database.
+$(BUILD)/dpd_top/final.spef: $(BUILD)/dpd_top/final.odb ;
+
 $(eval $(call layout_stage,dpd_top_eco1,patch,$(BUILD)/dpd_top/final.odb $(BUILD)/dpd_top/final.spef))
 $(eval $(call layout_stage,dpd_top_eco1,route,$(ECO1_LAYOUT)/patch.odb))
 $(eval $(call layout_stage,dpd_top_eco1,repair,$(ECO1_LAYOUT)/route.odb))
