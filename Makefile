@@ -236,12 +236,13 @@ CI_JOBS        := 4
 # Steps in the order of the report
 CI_STEPS       := model $(addprefix bench-,$(LEVELS)) synth lane-final layout-top ci-flow \
                   $(addprefix early-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(CHECK_TARGETS) ci-floorplan \
-                  eco-src eco-formal eco-formal-scripts eco-bench
+                  eco-src eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts eco-bench \
+                  eco-layout
 
 # The layout steps run one after another, and eco-src makes the patched
 # copy of the ECO. Every other step takes the files that they build as they
 # are (make -o), so that no two makes walk the same content stamps at once.
-CI_BUILD_STEPS := synth lane-final layout-top ci-flow eco-src
+CI_BUILD_STEPS := synth lane-final layout-top ci-flow eco-layout eco-src
 CI_BUILT       := $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)/synth.v $(BUILD)/$(level)/place.odb \
                     $(BUILD)/$(level)/final.odb) $(BUILD)/dpd_lane/final.gds $(LANE_VIEWS) $(ECO_DESIGN)
 
@@ -268,7 +269,8 @@ ci-step-layout-top: ci-step-lane-final
 ci-step-ci-flow: ci-step-layout-top
 $(addprefix ci-step-,early-dpd_top ci-floorplan early-dpd_lane equiv-dpd_lane $(CI_LANE_CHECKS)): ci-step-layout-top
 $(addprefix ci-step-,equiv-dpd_top $(filter-out $(CI_LANE_CHECKS) $(CI_CASE_CHECKS),$(CHECK_TARGETS))): ci-step-ci-flow
-ci-step-eco-formal ci-step-eco-formal-scripts ci-step-eco-bench: ci-step-eco-src
+ci-step-eco-layout: ci-step-ci-flow
+$(addprefix ci-step-,eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts eco-bench): ci-step-eco-src
 
 # The lane's and the top's clock checks write the same lane clock report.
 # The top's bad inputs write theirs in a folder of their own, so that they

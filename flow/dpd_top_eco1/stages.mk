@@ -32,8 +32,13 @@ $(BUILD)/pictures/dpd_top_eco1.final.png: $(ECO1_LAYOUT)/final.odb flow/lib/pict
 	  || { tail -20 $(BUILD)/pictures/dpd_top_eco1.final.log; exit 1; }
 	@echo "picture $@"
 
-.PHONY: layout-eco1
+.PHONY: layout-eco1 eco-layout
 layout-eco1: $(ECO1_LAYOUT)/final.gds
+
+# The ECO's layout through routing, whose negative slack fails unless an
+# open item lists it
+eco-layout: $(ECO1_LAYOUT)/final.odb
+	@$(PYTHON) scripts/flow_slack.py dpd_top_eco1 $(ECO1_LAYOUT)/reports/final.slack
 
 FLOW_SIGNOFF_TARGETS_eco1 := $(ECO1_LAYOUT)/final.gds
 
