@@ -339,4 +339,4 @@ check-eco-scripts:
 
 CHECK_TARGETS += check-flat check-flat-scripts check-scan-shift check-scan-shift-scripts \
                  check-lane-clocks check-lane-clocks-scripts check-top-clocks check-top-clocks-scripts \
-                 check-hold check-hold-scripts
+                 check-hold check-hold-scripts check-eco-scripts

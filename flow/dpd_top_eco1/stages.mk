@@ -57,6 +57,10 @@ $(ECO1_LAYOUT)/dpd_top_%.lib: $(ECO1_LAYOUT)/final.odb flow/dpd_top/views.tcl co
 	@LAYOUT_BUILD=$(ECO1_LAYOUT) LAYOUT_CORNER=$* $(PNR_RUN) flow/dpd_top/views.tcl > $(ECO1_LAYOUT)/views_$*.log 2>&1 \
 	  || { tail -20 $(ECO1_LAYOUT)/views_$*.log; exit 1; }
 
+# make handoff builds revision 1.1's views beside release 1.0's.
 .PHONY: handoff-eco1
+handoff: handoff-eco1
 handoff-eco1: $(ECO1_LAYOUT)/final.gds $(ECO1_VIEWS)
+	@$(MAKE) --no-print-directory check-eco CHECK_ECO_TARGETS=check-hold-top
 	@echo "handoff: GDS, LEF, Liberty, netlist and SPEF of revision 1.1 of the top in $(ECO1_LAYOUT)"
+	@echo "handoff: hold-fix buffers of revision 1.1 by cause in $(BUILD)/checks/dpd_top_eco1/hold"
