@@ -11,9 +11,10 @@ Dombra-DPD design review
 
 The plan was read against the requirements by passes that each looked for
 one kind of failure and worked concrete cases through it. A second reading
-of the plan gave cases D1 to D6. Each finding that held is listed in the
-following table with its fix and the test or run that covers it. The run
-names are those of the top testbench (``dpd_top_tb``) and the lane
+of the plan gave cases D1 to D6, and the plan of functional ECO 1
+(revision 1.1) gave cases E1 to E5. Each finding that held is listed in
+the following table with its fix and the test or run that covers it. The
+run names are those of the top testbench (``dpd_top_tb``) and the lane
 testbench (``dpd_lane_tb``).
 
 .. list-table::
@@ -136,3 +137,45 @@ testbench (``dpd_lane_tb``).
      - medium
      - No per-set lock; an update writes in any free slot of its bank.
      - top ``test=update``
+   * - E1
+     - One counter flop on each of the top's 16 chains keeps them within
+       one flop of each other only if the two flag flops go on two of the
+       twelve chains that release 1.0 leaves one flop shorter. On one of
+       the four longer chains a flag flop makes a chain of 486 beside
+       chains of 484.
+     - medium
+     - One counter flop on each chain, and the two flag flops on two
+       different chains of the shorter twelve.
+     - floorplan check of the ECO's final DEF (``check-eco``)
+   * - E2
+     - A flag recomputed later from the store's field register takes the
+       field of a ring read, since that register is shared. A flag taken
+       from the merged word cannot tell a clamp from a sum that lands
+       exactly on -8192 or +8191.
+     - high
+     - Flag from each field adder's carry into bit 13, registered with the
+       merged word in the data cycle (MERGE with the read data valid).
+     - top ``test=update`` (each bound, and ring reads of the store while a
+       report is in the engine); equivalence of the ECO netlist to the
+       patched RTL (sign-off)
+   * - E3
+     - A new run for the counter exceeds the twelve runs that the sign-off
+       bench allows.
+     - medium
+     - The tests go into the existing runs of the top testbench.
+     - sign-off bench of the ECO (``eco-bench``)
+   * - E4
+     - The hold at 0xFFFF needs about 393,000 clk_dsp cycles of clamped
+       reports, which no simulation run can afford.
+     - medium
+     - The counter's hold, clear, count and read are proved for the
+       register block from any start state.
+     - proof ``saturated_count`` (``eco-formal``) and its bad input, a
+       counter that wraps (``eco-formal-scripts``)
+   * - E5
+     - The router can stop on a pin-access fault on a net that the change
+       did not touch, and the incremental route then fails.
+     - medium
+     - The route stage removes the wires of each net that the router names,
+       routes them again and records them, for at most three rounds.
+     - route stage of the ECO; sign-off's ``nets_rerouted`` figure

@@ -188,3 +188,81 @@ SLVT share                 ``check-cells``
 
 The open items of the sign-off stand in ``signoff/pending``; until it is
 empty, the block is not signed off.
+
+9 Revision 1.1
+==============
+
+Revision 1.1 adds the register TLM_SATURATED at 0x0006 and changes the
+ID to 0x44500002 (section 6.2 of the interface document). It is built as
+functional ECO 1 on the routed top of release 1.0 (section 9 of the
+specification, Dombra-DPD specification). ``make handoff-eco1`` builds
+its views, and ``make handoff`` builds them beside those of release 1.0.
+The lane is unchanged, and its views are those of section 1. The views
+of revision 1.1 are listed in the following table.
+
+==================================================  ====================================================
+File                                                Content
+==================================================  ====================================================
+``build/dpd_top_eco1/final.gds``                    layout with the lane GDS merged, with the kernel
+                                                    banks and schedule RAMs empty as in release 1.0
+``build/dpd_top_eco1/final.def``                    routed layout
+``build/dpd_top_eco1/final.v``                      netlist of the top, with ``dpd_lane`` instances
+``build/dpd_top_eco1/final.spef``                   parasitics of the top, for all three corners
+``build/dpd_top_eco1/dpd_top.lef``                  abstract of the top
+``build/dpd_top_eco1/dpd_top_CORNER.lib``           timing view per corner (slow, typical, fast)
+``build/checks/dpd_top_eco1/hold/dpd_top.txt``      hold-fix buffers of the top by cause
+==================================================  ====================================================
+
+The abstract and the timing views are written by the view scripts of
+release 1.0, in the same way as in section 1. In function only the
+register map changes. The outline, the pins and their order, the ports
+and the clock trees are those of release 1.0, as the frozen check of the
+sign-off compares them, apart from 18 new flops on existing clk_dsp
+leaves. The constraints and the port budgets of section 4 are also
+unchanged. The netlist, parasitics and timing views of revision 1.1
+replace those of release 1.0, because paths into the read-data register
+and the update engine have changed. Every one of the top's 16 scan
+chains holds one more flop, and two of them one more again, so the
+chains still differ by at most one flop.
+
+The figures of revision 1.1 come from sign-off run 39 and the
+project's own checks of the same build (commit de0fcad), which
+``make check-eco`` writes in ``build/checks/dpd_top_eco1``. They are
+listed in the following table beside those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Figure
+     - Limit
+     - Release 1.0
+     - Revision 1.1
+   * - clk_dsp port to top registers, SS
+     - at most 380 ps
+     - 303.1 ps
+     - 303.3 ps
+   * - Top skew of clk_dsp, SS
+     - at most 60 ps
+     - 24.7 ps
+     - 24.7 ps
+   * - Static drop VDD, top and sum
+     - 2%, 3%
+     - 1.68%, 2.36%
+     - 1.68%, 2.36%
+   * - Static drop VSS, top and sum
+     - 2%, 3%
+     - 1.42%, 2.07%
+     - 1.42%, 2.07%
+   * - Power of the top
+     - (reported)
+     - 644 mW
+     - 643.9 mW
+   * - Hold-fix buffers of the top
+     - below 7%
+     - 1.07%
+     - 1.06%
+   * - Top scan chains
+     - within 1 flop
+     - 483 to 484
+     - 484 to 485 flops

@@ -24,6 +24,11 @@ eight times as ``u_lane0`` to ``u_lane7``. The top ``dpd_top`` holds the
 rest. The sizing parameter ``TAPS`` (2 to 4) lies in ``dpd_pkg``, which
 both levels read.
 
+This is revision 1.1 of the design. It adds the register TLM_SATURATED
+and the ID 0x44500002 to release 1.0 as functional ECO 1, which is built
+on the released layout of the top (sections 8 and 9). The lane is
+unchanged.
+
 2 Lane datapath
 ===============
 
@@ -173,6 +178,21 @@ would hold a write that was not granted, is therefore never entered. It
 stays in the frozen RTL as a guard, and no test reaches it. From a random
 start state it can be occupied only before the reset reaches the engine.
 
+From revision 1.1 the engine also flags an add report (op 0) whose I or Q
+sum is clamped. The flag is the overflow of either field add, taken from
+the adder's carry into bit 13 of each part, and is registered in
+``saturated_q`` beside ``word_q`` in the data cycle (state MERGE with
+``store_data_valid``). A write report never sets it. The flag flop has no
+reset, because the register block counts it only together with
+``applied``, which loads at the same edge and is reset.
+
+The flag must be taken from the adder in the data cycle. The store's field
+register (``side_field_q``) also takes the field of every ring read of the
+store, so a flag computed from it later could judge the report against
+the field of a ring read. The merged word cannot serve either, because a
+clamped sum and a sum that lands exactly on -8192 or +8191 leave the same
+field.
+
 3.5 Ring node and crossings
 ---------------------------
 
@@ -196,6 +216,18 @@ in its own domain by a two-stage synchronizer, and drives synchronous
 resets timed as ordinary data. Only the ready outputs of the ports use the
 raw reset. The lane's clk_link domain has only its output register, which
 loads from reset clk_dsp registers.
+
+3.7 Register block
+------------------
+
+The register block ``dpd_regs`` holds the register map of section 6.2 of
+the interface document on clk_dsp. It registers the engine's ``applied``
+and, from revision 1.1, ``saturated`` once more, in ``applied_q`` and
+``saturated_q``. The counter ``saturated_count_q`` of TLM_SATURATED counts
+the cycles in which both are set and holds at 0xFFFF. An access of
+0x0006, read or write, clears it by the rule of TLM_COUNT, so the count
+restarts with the event of the clearing cycle. A read of 0x0006 returns
+the count in bits 15:0.
 
 4 Clocking
 ==========
@@ -245,13 +277,20 @@ that input that bring them to the mean arrival of the clk_dsp tree.
 5 Test
 ======
 
+5.1 Scan
+--------
+
 Every flop is scanned except the reset synchronizers, the synchronizer
 stages of the crossings and the clock dividers. There are 8 chains per
-lane and 16 in the top, balanced in length. Chains cross domains inside a
-partition, and a lockup latch (``DLLx1``) separates each change of domain.
+lane and 16 in the top, balanced in length (section 9.4 gives the rule
+of revision 1.1). Chains cross domains inside a partition, and a lockup
+latch (``DLLx1``) separates each change of domain.
 Datapath registers have no reset and control registers a synchronous one,
 because the kit has no scan flop with an asynchronous reset. Clock gates
 (``ICGx1``) and synchronizers are used only through their wrappers.
+
+5.2 Reset runs
+--------------
 
 The reset runs that the requirements ask for are named in the following
 table (``test=`` of the top testbench and of the lane testbench). The
@@ -270,6 +309,116 @@ From a random start state                          random_start                 
 In each cycle of a transfer between clocks         sweep_tlm, sweep_ring, reset_repeat   start (each clk_link
                                                                                          phase)
 =================================================  ====================================  =======================
+
+5.3 Tests of revision 1.1
+-------------------------
+
+The tests of TLM_SATURATED and the new ID are added to the existing runs
+of the top testbench, which keeps the twelve runs that the sign-off bench
+allows. The testbench, RTL and model of release 1.0 stay unchanged, and
+the changes to them are patches (section 9.1). The cases of the change
+and the top runs that cover them are named in the following table.
+
+=================================================  ===================================================
+Case                                               Top runs
+=================================================  ===================================================
+I clamped alone, at +8191 and at -8192             update
+Q clamped alone, at +8191 and at -8192             update
+Both parts clamped, counted once                   update
+Sums that land exactly on a bound, not counted     update
+Write reports of extreme values, not counted       update
+Ring reads of the store beside the update engine   update
+Clear by a read and clear by a write               ring
+A clear and an event in one cycle                  ring
+ID reads 0x44500002                                ring, reset_dsp, reset_tlm, reset_ring, random_start
+rst_dsp_n alone in mid-count, then an access       reset_dsp
+rst_tlm_n alone with clamped reports in the FIFO   reset_tlm
+Reset value from a random start state              random_start
+Hold at 0xFFFF                                     proof ``saturated_count``
+=================================================  ===================================================
+
+The testbench keeps a mirror of the count. Every add report that the bench
+tracks adds one to it when one of its parts leaves the 14-bit range, and a
+clk_dsp reset or a read of the register clears it. The update run also
+checks the mirror against a hand count of its seventeen field cases, eight
+of which are clamped. In its store case, 96 add reports alternate between
+a field that never clamps and one that always does, while eight ring reads
+of the store fetch fields that would judge each report the other way.
+
+The bench cannot place a clear in the cycle of an event directly. The ring
+run therefore sends 300 clamped reports to one field and reads the
+register 18 times back to back beside them. The reads must add up to the
+300 reports, so an event that a clear loses or counts twice fails the run.
+The reads are 80 ns (112.8 clk_dsp cycles) apart, and the engine applies a
+report every 6 cycles while the stream lasts, so the clearing cycle of
+every fifth read meets an event.
+
+In the reset_dsp run, ``rst_dsp_n`` is asserted while a burst of clamped
+reports is being applied. The burst's field shows that at least one
+report was counted before the reset, and a ring read of TLM_SATURATED is
+made as soon as the ring takes it after release. That read and a later
+one must add up to the single clamped report that waited on the port
+through the reset. In the reset_tlm run, ``rst_tlm_n`` is asserted with
+10 reports of a clamped burst accepted and fewer applied. The burst's
+field tells how many were applied, and the register must hold these on
+top of the three counted before the reset.
+
+The count reaches 0xFFFF only after 65,535 clamped reports, about 393,000
+clk_dsp cycles, which no bench run can afford. The proof
+``saturated_count`` (SymbiYosys with smtbmc and Z3, k-induction of depth
+4) covers the hold instead. For the register block from any start state
+it shows that in every cycle the count is 0 after a reset, equals the
+event of the clearing cycle after a read or write of 0x0006, stays at
+0xFFFF once there and otherwise grows by exactly the event, and that a
+read of 0x0006 returns the count in bits 15:0 and 0 above. The same proof
+must fail on a copy of the block whose counter has no hold and so wraps
+to 0 (``make eco-formal-scripts``).
+
+The release 1.0 testbench is also run on the revision 1.1 RTL. It passes
+except for nine errors, each from a read of ID, which are listed in the
+following table. The list is committed, and the run fails on any other
+error and on a listed one that no longer occurs.
+
+==============  ======  ===========================================================
+1.0 run         Errors  Message
+==============  ======  ===========================================================
+ring            3       ring: register 0000 reads 44500002, expected 44500001
+ring            1       ring: packet after an abandoned one not answered
+reset_dsp       1       ring: register 0000 reads 44500002, expected 44500001
+reset_tlm       1       ring: read of ID across rst_tlm_n failed
+reset_ring      1       ring: ID read after rst_ring_n gave 44500002
+random_start    1       random start: ID reads 44500002
+random_start    1       ring: register 0000 reads 44500002, expected 44500001
+==============  ======  ===========================================================
+
+The 1.0 ring run also writes and reads 0x0006 as an unmapped address. It
+still reads 0 there, because no report has been clamped by then and the
+write clears TLM_SATURATED.
+
+The tests of revision 1.1 leave the following gaps:
+
+* The hold at 0xFFFF is proved, not simulated. The proof covers the
+  register block alone, with its properties bound to the counter inside
+  it. The clamp detection of the update engine is covered by the bench
+  runs only.
+* The clear in the cycle of an event and the ring reads of the store in
+  the engine's data cycle rest on the spacing of the runs' accesses. The
+  bench does not check that these overlaps occur, so a later change of
+  timing could lose them without a failure, and the sums would still
+  pass.
+* The ring refuses accesses until its reset handshake has ended, so the
+  read of TLM_SATURATED after ``rst_dsp_n`` is retried and reaches the
+  register block about 200 ns after release. It covers the first access
+  that the design accepts, not the first clk_dsp cycle.
+* The workload run does not check TLM_SATURATED. Its reports add onto
+  sets that are never written, so the count would depend on the random
+  start state of the store.
+* The default mutant draw of the sign-off bench places no mutant on the
+  new logic. Mutants of the new lines made by hand were caught by the
+  bench except three changes of the all-ones compare (the hold removed,
+  and the compare made against 0xFFFE or 0x7FFF), since no run reaches
+  0xFFFF. The proof fails on each of the three, and the first is kept as
+  its bad input.
 
 6 Budgets
 =========
@@ -357,3 +506,248 @@ its own at 53.7% of its own area (57.0% placed). The top's grid runs M7
 straps at 2.7 um pitch over the lanes and 10.8 um elsewhere, and M8 and M9
 straps of 1.6 um at 10.8 and 21.6 um. The lane's grid runs M5 straps at
 2.16 um and M6 straps at 4.32 um.
+
+8 Revisions
+===========
+
+The revisions of the design are listed in the following table.
+
+========  ==========  ==============================================  ==================================
+Revision  ID          Change                                          Layout
+========  ==========  ==============================================  ==================================
+1.0       0x44500001  first release                                   built by the flow from the RTL
+1.1       0x44500002  TLM_SATURATED at 0x0006 (functional ECO 1)      routed top of 1.0 with the change
+                                                                      added by script (section 9)
+========  ==========  ==============================================  ==================================
+
+9 Functional ECO 1
+==================
+
+9.1 Method
+----------
+
+Revision 1.1 is built on the routed top of release 1.0, as make builds it
+from the frozen RTL and scripts (``build/dpd_top/final.odb``). The RTL,
+testbench, model, constraints and layout scripts of release 1.0 stay as
+released. The changes to the RTL, the top testbench and the model are
+kept as patches in ``eco/``, which ``make eco-src`` applies to a copy in
+``build/eco1/src``. The copy stops at a hunk that does not apply exactly.
+
+The patched RTL is synthesized as the release top is (``make
+synth-eco1``), and that netlist serves only as the reference of the
+ECO's equivalence. The layout takes no gate from it. A script adds the
+gates of the change to the routed database, finds the released nets that
+they join by query from the register names, and leaves every released
+cell where it is. The stages of the script are listed in the following
+table (``flow/dpd_top_eco1``).
+
+=======  ========================================================================
+Stage    Work
+=======  ========================================================================
+patch    checks the release's read-data slack, removes fill, adds the 130 cells
+         of the function, legalizes them with every released cell locked,
+         connects their clock and scan enable, and links the new flops into
+         the scan chains
+route    routes the nets of the change again, incrementally, with the nets that
+         the router names on a pin-access stop
+repair   repairs setup and hold on the nets of the change alone
+final    fills the rows, traces the scan chains, and writes the final database,
+         DEF, netlist and parasitics
+=======  ========================================================================
+
+``make layout-eco1`` builds the layout and its GDS, and ``make
+handoff-eco1`` its views (section 9 of the integration notes).
+
+9.2 Planned size
+----------------
+
+The planned cell count was derived from the gate list of the patch stage
+before the first run. It is given in the following table.
+
+=====================================  =========  ==========================================
+Part                                   Cells      Content
+=====================================  =========  ==========================================
+Saturation flag in the update engine   11         4 sign compares, clamp OR, op 0 gate, data
+                                                  cycle decode (3), hold mux, flop
+Carried flag in the register block     2          reset gate, flop
+Address decode of 0x0006 and 0x0000    10         zero of bits 0 and 3 to 15 (4), 0x0006
+                                                  (3), 0x0000 (3)
+Counter                                75         event and clear (4), all-ones and group
+                                                  zeros (7), hold terms (16), sums (16),
+                                                  next state (16), flops (16)
+Read data and ID                       32         count select per bit (16), one gate at
+                                                  each D pin of ``rdata_q[15:0]`` (16)
+Function, total                        130
+Repair buffers, estimate               up to 100
+Planned, total                         up to 230  against the goal of 400
+=====================================  =========  ==========================================
+
+The repair estimate allows a buffer for each new net of more than eight
+loads, and a hold buffer for each of the 18 new links of the scan chains.
+Each hold term of the counter is one OR gate over groups of four bits. A
+ripple of 15 OR gates missed setup by 265.3 ps at SS in the first trial
+(record R08).
+
+9.3 Flag, read data and ID
+--------------------------
+
+The flag needs the carry into bit 13 of each field add. The patch stage
+follows the complements of bit 12 of the field register and of the
+report's value (``u_store.side_field_q[12]`` and
+``u_update.value_i_q[12]`` for I, bit 26 and ``value_q_q[12]`` for Q)
+through buffers and inverters to the one full adder that both reach, the
+adder of bit 12. Its carry output gives the carry into bit 13, inverted
+or not by the inversions on the way. A part overflows when its two
+operands share a sign and that carry differs from it. The flag gates are
+SLVT, because the flag follows the adder's carry late in the cycle, and
+the other new gates are LVT. The flag flop stands at the centre of the
+merged word's sign bits (bits 13 and 27 of each tap of ``word_q``), so
+that it takes a clock leaf of the adder's other results.
+
+In release 1.0 an access of 0x0006 loads zero into the read-data register
+``rdata_q``. The count is therefore added at the D pins of
+``rdata_q[15:0]``, through one gate at each, and the same gates change the
+two low bits of the ID from 01 to 10. A gate there lengthens released
+paths, so the patch stage first reads the release's setup slack at these
+pins with the release's parasitics and stops below 40 ps. On the release
+build of commit 174c4b9 it read 56.3 ps at SS (record R08).
+
+9.4 Clock, scan enable and chains
+---------------------------------
+
+Each new flop takes its CLK and SE nets from the released flop of
+``u_regs`` or ``u_update`` nearest to it, so the 18 new flops are loads on
+existing leaves of the clk_dsp and scan enable trees. These nets are kept
+from repair, and the trees keep their released cells.
+
+The top's 16 chains must stay within one flop of each other. Release 1.0
+has four chains of 484 flops and twelve of 483. Each of the 16 counter
+flops goes on a chain of its own, at the link where it adds the least
+wire between two clk_dsp flops, never beside a lockup latch. The two flag
+flops then go on two of the twelve shorter chains, again where they add
+the least wire. The chains then hold 485 flops on six chains and 484 on
+ten. A flag flop on one of the four longer chains would make a chain of
+486 beside chains of 484. The final stage traces the chains again in the
+release's report format, and the floorplan check of the ECO's final DEF
+(``make check-eco``) judges their lengths.
+
+9.5 Placement, routing and repair
+---------------------------------
+
+Each new cell starts at the mean of the pins that it connects to, and is
+legalized into free sites at most 20 um away while every released cell is
+locked. Fill is removed in the patch stage and placed again in the final
+stage.
+
+The nets of the change are every net on a new cell and every released
+net that lost a pin. Only these are routed again, by incremental global
+and detailed routing. The router can stop on a pin that it finds no
+access to, on a net that the change did not touch. The route stage then
+removes the wires of each net that the router names and repeats the
+round, at most three times, and records every net that it routed again
+(``reports/route.nets``). Any other stop, and any violation left after a
+complete run, fails the stage.
+
+Repair works on the extracted wires of the routed change. It may change
+only the new cells and the nets that the route stage routed. Every other
+net and every released cell is kept from repair and locked in place, so
+no released cell is resized or moved. Hold is mended with the release's
+delay cells, and each hold buffer is named after the cause of the worst
+hold path through it (section 6.2), with the prefix ``eco1_``. The nets
+that repair changed are then routed again in the same way.
+
+9.6 Sign-off
+------------
+
+Revision 1.1 is judged by the sign-off configuration ``dpd_top_eco1``,
+which includes the top's locked limits and timing settings. Its design
+description points at the patched copy, so the bench, model and
+specification are those of revision 1.1, while the constraints and flow
+settings stay those of release 1.0. The reference of its equivalence is
+the resynthesized patched RTL. ``make signoff`` rebuilds release 1.0
+and then the ECO, runs the sign-off command on ``dpd_lane``, ``dpd_top``
+and ``dpd_top_eco1``, and ends with the project's own checks of both
+(``make check`` and ``make check-eco``).
+
+The [frozen] table compares the ECO's final layout with the release's
+final DEF, as the same run builds it. What it keeps is listed in the
+following table.
+
+===============  ==========================================================
+Kept             Meaning
+===============  ==========================================================
+``outline``      die and core
+``pins``         pin shapes
+``pin_order``    edge and order of the pins
+``ports``        the ports of the top
+``clock_tree``   cells, places and sinks of the clock trees
+``placement``    no released cell moved or removed
+===============  ==========================================================
+
+The clock-tree rule counts an added flop as a change, and the 18 new
+flops are therefore listed as exceptions. The patterns and their reasons
+are listed in the following table.
+
+================================  =====  ============================================================
+Except                            Flops  Reason
+================================  =====  ============================================================
+``u_update.saturated_q*``         1      flag flop of the update engine, on a clk_dsp leaf of the
+                                         merged word
+``u_regs.saturated_q*``           1      carried flag of the register block, on a clk_dsp leaf of
+                                         the register block
+``u_regs.saturated_count_q*``     16     counter of TLM_SATURATED, on clk_dsp leaves of the register
+                                         block
+================================  =====  ============================================================
+
+The goals of the ECO are listed in the following table. The frozen
+check also reports the cells removed and resized and the nets rerouted.
+
+===============  ========  ==================================================
+Goal             Bound     Reason
+===============  ========  ==================================================
+``cells_added``  400       the function and its repair, with room beyond the
+                           planned 230
+``cells_moved``  0         release 1.0 stays in place
+===============  ========  ==================================================
+
+9.7 Figures
+-----------
+
+The figures of revision 1.1 come from run 39, the sign-off of
+``dpd_top_eco1`` in ``make signoff`` from a clean checkout of commit
+de0fcad, and from the project's own checks of the same build
+(marked own). They are listed in the following table beside those of
+release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 42
+
+   * - Figure
+     - Bound
+     - Release 1.0
+     - Revision 1.1
+   * - Cells added
+     - at most 400
+     - .
+     - 182 (130 function, 51 setup and 1 hold buffers)
+   * - Cells moved, removed
+     - 0, reported
+     - .
+     - 0, 0
+   * - Nets rerouted
+     - reported
+     - .
+     - 789
+   * - Top setup at SS
+     - at least 0
+     - +21.9 ps
+     - +20.4 ps
+   * - Top hold, SS/TT/FF
+     - at least 0
+     - +4.0 ps
+     - +8.8 / +7.1 / +4.0 ps
+   * - Top scan chains (own)
+     - within 1 flop
+     - 483 to 484
+     - 484 to 485 flops

@@ -8,8 +8,8 @@ Runs
 
 Each run that decided something has a record in this folder. The runs are
 listed in the following table. ``signoff.csv`` holds the main figures of
-runs 27 and 28 (release 1.0), as the sign-off command wrote them with
-``--record``; its record check compares later runs with it. Slacks are at SS for setup and the worst
+runs 27 and 28 (release 1.0) and of run 39 (revision 1.1), as the
+sign-off command wrote them with ``--record``; its record check compares later runs with it. Slacks are at SS for setup and the worst
 corner for hold; a dash marks a figure that the run did not reach.
 
 ====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
@@ -83,3 +83,31 @@ Run 18 is the flat timing check on the layout of the CI build of commit
 edc556a, with the top's port budgets counted from its own registers.
 Runs 20, 22, 24, 25 and 26 ran single checks of the sign-off command
 (``--only``) with their own output folders.
+
+Functional ECO 1 (record R08) followed. Runs 31 to 35 are its trials 1
+to 5, on the release build of commit 174c4b9. Each was judged by the
+flow's own report, and trials 3 to 5 also by groups of the sign-off
+command (``--only``), which found the faults that the record lists. Run
+36 is a whole sign-off of the ECO on the release 1.1 build, beside the
+recording runs. It failed only its record check, since no row for the
+ECO stood in ``signoff.csv`` yet. Runs 37 to 40 are release 1.1. Their
+figures are listed in the following table.
+
+====  ============  ==============  ==========  =========  =========  ========  =====  =============  ========================
+Run   Level         Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Cell area um2  Record
+====  ============  ==============  ==========  =========  =========  ========  =====  =============  ========================
+31    dpd_top_eco1  ECO route       -265.3      -1,020.9   -13.6      .         0      .              r08_eco1
+32    dpd_top_eco1  ECO route       -67.3       -118.1     +5.3       .         0      .              r08_eco1
+33    dpd_top_eco1  ECO final       +17.6       0          +5.3       .         0      .              r08_eco1
+34    dpd_top_eco1  ECO final       +17.6       0          +5.3       .         0      7,084          r08_eco1
+35    dpd_top_eco1  ECO final       +17.7       0          +5.3       .         0      7,084          r08_eco1
+36    dpd_top_eco1  sign-off 1      +20.4       0          +4.0       0         0      7,084          r08_eco1
+37    dpd_lane      release record  +2.6        0          +3.4       0         0      3,406          r08_eco1
+38    dpd_top       release record  +21.9       0          +4.0       0         0      7,060          r08_eco1
+39    dpd_top_eco1  release record  +20.4       0          +4.0       0         0      7,084          r08_eco1
+40    dpd_top_eco1  release         +20.4       0          +4.0       0         0      7,084          r08_eco1
+====  ============  ==============  ==========  =========  =========  ========  =====  =============  ========================
+
+Run 31 read its timing before the parasitics of the routed change were
+loaded, so its figures are estimates. The slacks of runs 31 to 35 are the
+flow's own, after the ECO's route or final stage.

@@ -11,12 +11,12 @@ the flow of commit f8940dd (``make layout``, four threads). The results
 after placement, with ideal clocks at SS, are listed in the following
 table.
 
-========  ===============  ======  =======  =========  ========  =============
-Level     Outline (um)     Util.   Cells    WNS (ps)   Overflow  Scan
-========  ===============  ======  =======  =========  ========  =============
-dpd_lane  134.8 x 50.0     64.7%   21,975   +18.3      0         8 x 375
-dpd_top   L, 428.5 x 449.3 37.1%   54,802   -3.8       0         16 x 476
-========  ===============  ======  =======  =========  ========  =============
+========  ================  ======  =======  =========  ========  =============
+Level     Outline (um)      Util.   Cells    WNS (ps)   Overflow  Scan
+========  ================  ======  =======  =========  ========  =============
+dpd_lane  134.8 x 50.0      64.7%   21,975   +18.3      0         8 x 375
+dpd_top   L, 428.5 x 449.3  37.1%   54,802   -3.8       0         16 x 476
+========  ================  ======  =======  =========  ========  =============
 
 The lane meets its floorplan and timing targets. Its strip is shorter than
 the planned 180 um because the lane has fewer cells than planned (R01).

@@ -28,3 +28,19 @@ dpd_top,setup_slack_ns,0.021943
 dpd_top,synth_cells,29808
 dpd_top,timed_endpoints,39702
 dpd_top,wire_length_um,1.17856e+06
+dpd_top_eco1,bench_lane_gsps,1.41004
+dpd_top_eco1,bench_link_latency_cycles,15
+dpd_top_eco1,cell_area_um2,7084.12
+dpd_top_eco1,core_area_um2,147568
+dpd_top_eco1,die_area_um2,149239
+dpd_top_eco1,excepted_endpoints,1437
+dpd_top_eco1,exceptions,21
+dpd_top_eco1,hold_slack_ns,0.003975
+dpd_top_eco1,max_delays_ns,13.2692
+dpd_top_eco1,multicycles,3
+dpd_top_eco1,period_ns,0.7092
+dpd_top_eco1,power_mw,643.866
+dpd_top_eco1,setup_slack_ns,0.020448
+dpd_top_eco1,synth_cells,30008
+dpd_top_eco1,timed_endpoints,39774
+dpd_top_eco1,wire_length_um,1.18064e+06
