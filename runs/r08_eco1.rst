@@ -136,6 +136,12 @@ SLVT share of the top                  22.8%          22.8%
 Top chains (flops)                     483 to 484     484 to 485
 =====================================  =============  =============
 
+On the same build, updated to the landed commit, ``make handoff`` wrote
+the views of both levels of release 1.0 and those of revision 1.1, with
+the hold-buffer reports of both tops, without rebuilding a layout stage.
+CI on a clean checkout of that tree passed its 35 steps in 1,306 s, beside
+run 40.
+
 The ECO left the top's clock tree and the lane's budgets as released.
 The frozen check found no change to the tree but the 18 new sinks, and
 the flat window check on the ECO's layout measured the lane inputs
