@@ -561,8 +561,9 @@ handoff-eco1`` its views (section 9 of the integration notes).
 9.2 Planned size
 ----------------
 
-The planned cell count was derived from the gate list of the patch stage
-before the first run. It is given in the following table.
+The planned cell count was derived from the gate list of the patch stage.
+It was written into record R08 after the first trials and before the
+release run, and is given in the following table.
 
 =====================================  =========  ==========================================
 Part                                   Cells      Content

@@ -11,8 +11,10 @@ Plan
 
 The ECO adds register ``TLM_SATURATED`` and the new ``ID`` to the released
 top by a script on its routed database (specification, section 9). The
-planned cell count was derived from the gate list of that script before
-the first run, as given in the following table.
+planned cell count was derived from the gate list of that script. It was
+written down after the first trials, whose counter was later rebuilt with
+three more cells, and before the release run, as given in the following
+table.
 
 =====================================  =========  ==========================================
 Part                                   Cells      Content
