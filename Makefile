@@ -236,8 +236,8 @@ CI_JOBS        := 4
 # Steps in the order of the report
 CI_STEPS       := model $(addprefix bench-,$(LEVELS)) synth lane-final layout-top ci-flow \
                   $(addprefix early-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(CHECK_TARGETS) ci-floorplan \
-                  eco-src eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts eco-bench \
-                  eco-layout
+                  eco-src eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts \
+                  eco-overlap-scripts eco-bench eco-layout
 
 # The layout steps run one after another, and eco-src makes the patched
 # copy of the ECO. Every other step takes the files that they build as they
@@ -270,7 +270,8 @@ ci-step-ci-flow: ci-step-layout-top
 $(addprefix ci-step-,early-dpd_top ci-floorplan early-dpd_lane equiv-dpd_lane $(CI_LANE_CHECKS)): ci-step-layout-top
 $(addprefix ci-step-,equiv-dpd_top $(filter-out $(CI_LANE_CHECKS) $(CI_CASE_CHECKS),$(CHECK_TARGETS))): ci-step-ci-flow
 ci-step-eco-layout: ci-step-ci-flow
-$(addprefix ci-step-,eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts eco-bench): ci-step-eco-src
+$(addprefix ci-step-,eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts \
+                  eco-overlap-scripts eco-bench): ci-step-eco-src
 
 # The lane's and the top's clock checks write the same lane clock report.
 # The top's bad inputs write theirs in a folder of their own, so that they

@@ -14,7 +14,8 @@ ECO_FORMAL_DIR   := $(ECO_DIR)/formal
 ECO_DIFFERENCES  := tests/cases/eco1_legacy_differences.txt
 FORMAL_TIMEOUT_S := 120
 
-.PHONY: eco-src eco-sim eco-model eco-formal eco-formal-scripts eco-bench eco-legacy eco-legacy-scripts
+.PHONY: eco-src eco-sim eco-model eco-formal eco-formal-scripts eco-bench eco-legacy eco-legacy-scripts \
+        eco-overlap-scripts
 
 # ============================================================================
 # Patched copy
@@ -59,11 +60,16 @@ define eco_runs
 	done < <(python3 scripts/design_list.py $(2) bench.plusargs)
 endef
 
+# The monitor of the overlaps is bound into the design, which the sign-off
+# bench may not reach, so it joins the patched bench here only.
+ECO_OVERLAPS     := tb/dpd_top_eco1_overlaps.sv
+eco_sim_files     = { python3 scripts/design_list.py $(ECO_DESIGN) files; printf '%s\n' $(addprefix $(ECO_SRC)/,$(SIM_MODELS)); \
+                      python3 scripts/design_list.py $(ECO_DESIGN) bench.files; echo $(ECO_SRC)/$(ECO_OVERLAPS); } | awk '!seen[$$0]++'
+
 # The patched bench on the patched RTL, judged as the sim target judges
 eco-sim: $(ECO_DESIGN)
 	@mkdir -p $(ECO_SIM_DIR)
-	@{ python3 scripts/design_list.py $(ECO_DESIGN) files; printf '%s\n' $(addprefix $(ECO_SRC)/,$(SIM_MODELS)); \
-	   python3 scripts/design_list.py $(ECO_DESIGN) bench.files; } | awk '!seen[$$0]++' > $(ECO_SIM_DIR)/files.f
+	@$(eco_sim_files) > $(ECO_SIM_DIR)/files.f
 	@$(call eco_runs,$(ECO_SIM_DIR)/files.f,$(ECO_DESIGN),$(ECO_SIM_DIR))
 	@passed=0; failed=0; \
 	while IFS=$$'\t' read -r plusargs log status seconds; do \
@@ -100,6 +106,37 @@ eco-legacy-scripts: $(ECO_LEGACY_DIR)/runs.txt
 	  echo "eco-legacy-scripts: legacy_check.py passed a listed difference that did not happen"; exit 1; fi
 	@grep -q 'FAIL: .*did not happen' $(ECO_LEGACY_DIR)/extra.log
 	@echo "eco-legacy-scripts: legacy_check.py failed on both bad lists"
+
+# The ring and update runs must each fail on the deliberate test change that
+# moves their overlap a cycle away. The bench itself must pass and the
+# monitor must name the run's overlap, so that the count alone fails it.
+ECO_OVERLAP_DIR  := $(ECO_DIR)/overlaps
+ECO_OVERLAP_CASE := tests/cases/eco1_overlaps_shifted.patch
+
+eco-overlap-scripts: $(ECO_DESIGN)
+	@rm -rf $(ECO_OVERLAP_DIR)
+	@mkdir -p $(ECO_OVERLAP_DIR)/src
+	@cp -r $(ECO_SRC)/tb $(ECO_OVERLAP_DIR)/src/
+	@patch -p1 -d $(ECO_OVERLAP_DIR)/src --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet < $(ECO_OVERLAP_CASE) \
+	  || { echo "eco-overlap-scripts: $(ECO_OVERLAP_CASE) does not apply to the patched bench"; exit 1; }
+	@$(eco_sim_files) | sed 's|^$(ECO_SRC)/tb/|$(ECO_OVERLAP_DIR)/src/tb/|' > $(ECO_OVERLAP_DIR)/files.f
+	@period=$$(python3 scripts/design_list.py $(ECO_DESIGN) clocks.0.period_ns); \
+	bench_top=$$(python3 scripts/design_list.py $(ECO_DESIGN) bench.top); \
+	failed=0; \
+	for test in ring update; do \
+	  log=$(ECO_OVERLAP_DIR)/$$test.log; \
+	  if $(call sim_run,$(ECO_OVERLAP_DIR)/files.f,$$bench_top,$(SIM_SEED),+test=$$test +period_ns=$$period,$$log) \
+	     && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "eco-overlap-scripts: the $$test run passed with its overlap a cycle away"; failed=1; \
+	  elif grep -q 'BENCH PASS' $$log && [ $$(grep -c 'overlaps: no ' $$log) -eq 1 ] \
+	       && grep -q "overlaps: no .* in the $$test run" $$log; then \
+	    echo "eco-overlap-scripts: $$(grep -o "overlaps: no .* in the $$test run" $$log)"; \
+	  else \
+	    echo "eco-overlap-scripts: the $$test run failed for another reason ($$log)"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+	@echo "eco-overlap-scripts: both overlap runs failed on their count"
 
 # Unit tests of the patched reference model
 eco-model: $(ECO_DESIGN)

@@ -117,7 +117,41 @@
    task automatic check_phase_errors();
      logic [31:0] expected;
      expected = '0;
-@@ -560,6 +579,31 @@
+@@ -442,6 +461,7 @@
+     longint        origin;
+     realtime       window;
+     real           rate, slowest;
++    bit            written [int];
+ 
+     reset_all();
+     for (int set = 0; set < 4; set++) load_set(set, 64, set % 2);
+@@ -464,9 +484,14 @@
+     fork
+       for (int pulse = 1; pulse <= 8; pulse++) pulse_sysref_at(origin + 256 * pulse);
+       for (int report = 0; report < 200; report++) begin
+-        u_tlm.send(make_report(1'($urandom_range(1)), 60 + int'($urandom_range(3)),
+-                               int'($urandom_range(63)), int'($urandom_range(3)),
+-                               int'($urandom_range(16383)) - 8192, int'($urandom_range(16383)) - 8192), 0);
++        logic [63:0] word;
++        word = make_report(1'($urandom_range(1)), 60 + int'($urandom_range(3)),
++                           int'($urandom_range(63)), int'($urandom_range(3)),
++                           int'($urandom_range(16383)) - 8192, int'($urandom_range(16383)) - 8192);
++        // the first report to a field writes it, so every later add is known
++        if (!written.exists(int'(word[41:28]))) word[42] = 1;
++        written[int'(word[41:28])] = 1;
++        u_tlm.send(word);
+         tlm_cycles(3);
+       end
+     join
+@@ -483,6 +508,7 @@
+ 
+     settle_reports();
+     u_ring.expect_register(REG_TLM_COUNT, 200);
++    check_saturated();
+     u_ring.expect_register(REG_PHASE_ERROR, 0);
+     u_ring.expect_register(REG_PHASE_LOCKED, 32'hFF);
+     check_lane_registers();
+@@ -560,6 +586,31 @@
      logic [31:0]   impulse [16];
      longint        origin, slot;
      int            reports_applied;
@@ -149,7 +183,7 @@
  
      reset_all();
      load_set(10, 16, 0);
-@@ -670,14 +714,51 @@
+@@ -670,14 +721,53 @@
        for (int tap = 0; tap < 4; tap++) check_store(10, entry, tap);
      u_ring.expect_register(REG_TLM_COUNT, reports_applied);
      u_ring.expect_register(REG_TLM_COUNT, 0);
@@ -171,17 +205,19 @@
 +
 +    // Store reads from the ring while reports are in the engine. Each report
 +    // is judged on its own field, and the fields read beside it would judge
-+    // it the other way.
++    // it the other way. The reports use even banks and the reads odd ones,
++    // so that a read can be granted in the cycle after the engine's read and
++    // reach the store's field register in the engine's data cycle.
 +    u_tlm.send(make_report(1, 13, 20, 0, 0, 0));
-+    u_tlm.send(make_report(1, 13, 21, 1, 8191, -8192));
-+    u_tlm.send(make_report(1, 13, 22, 0, 8191, 8191));
++    u_tlm.send(make_report(1, 13, 22, 1, 8191, -8192));
++    u_tlm.send(make_report(1, 13, 21, 0, 8191, 8191));
 +    u_tlm.send(make_report(1, 13, 23, 1, 0, 0));
 +    settle_reports();
 +    for (int report = 0; report < 96; report++)
-+      u_tlm.send(make_report(0, 13, 20 + report % 2, report % 2, 1, report % 2 ? -1 : 1));
++      u_tlm.send(make_report(0, 13, 20 + 2 * (report % 2), report % 2, 1, report % 2 ? -1 : 1));
 +    for (int read = 0; read < 8; read++) begin
-+      store_reads.push_back(store_address(13, 22 + read % 2, read % 2));
-+      store_words.push_back({4'b0, store_field[13][22 + read % 2][read % 2]});
++      store_reads.push_back(store_address(13, 21 + 2 * (read % 2), read % 2));
++      store_words.push_back({4'b0, store_field[13][21 + 2 * (read % 2)][read % 2]});
 +    end
 +    expect_words(store_reads, store_words);
 +    settle_reports();
@@ -202,7 +238,7 @@
                                     16'h1800, 16'h3FFF, 16'h8000, 16'hFFFF};
      logic [31:0]  schedule_mask = 32'h803F_073F;
      logic [31:0]  data, old_values [3], new_values [3];
-@@ -685,6 +766,8 @@
+@@ -685,6 +775,8 @@
      int           packets [$];
      int           refused;
      longint       origin;
@@ -211,7 +247,7 @@
  
      reset_all();
  
-@@ -728,6 +811,37 @@
+@@ -728,6 +820,37 @@
      u_ring.write_register(REG_TLM_COUNT, 32'h1);
      u_ring.expect_register(REG_TLM_COUNT, 0);
  
@@ -249,7 +285,7 @@
      // phase taken, then a pulse at an odd distance and the write-one-to-clear
      origin = dsp_edge + 20;
      pulse_sysref_at(origin);
-@@ -923,6 +1037,7 @@
+@@ -923,6 +1046,7 @@
      ring_status_t  status;
      logic [31:0]   data;
      int            request;
@@ -257,7 +293,7 @@
  
      reset_all();
      load_set(30, 16, 0);
-@@ -983,6 +1098,37 @@
+@@ -983,6 +1107,37 @@
      u_ring.expect_register(REG_PHASE_ERROR, 32'h0);
      check_lane_registers();
  
@@ -295,7 +331,7 @@
      // all three resets together, each at its minimum length
      @(negedge clk_dsp);
      rst_dsp_n  = 0;
-@@ -1030,6 +1176,7 @@
+@@ -1030,6 +1185,7 @@
      int            request;
      ring_status_t  status;
      logic [31:0]   data;
@@ -303,7 +339,7 @@
  
      reset_all();
      load_set(40, 16, 0);
-@@ -1148,6 +1295,31 @@
+@@ -1148,6 +1304,31 @@
      end
      for (int part = 0; part < 4; part++) check_store(42, part, 1);
      u_ring.expect_register(REG_TLM_COUNT, 4 + 4 * 18);
@@ -335,7 +371,7 @@
    endtask
  
    // ==========================================================================
-@@ -1443,6 +1615,7 @@
+@@ -1443,6 +1624,7 @@
      u_ring.expect_register(REG_LANE_ENABLE, 32'hFF);
      u_ring.expect_register(REG_PHASE_LOCKED, 32'h0);
      u_ring.expect_register(REG_PHASE_ERROR, 32'h0);
@@ -343,3 +379,64 @@
      lock_lanes(origin);
      wait_offers();
      u_ring.expect_register(REG_PHASE_LOCKED, 32'hFF);
+--- /dev/null
++++ b/tb/dpd_top_eco1_overlaps.sv
+@@ -0,0 +1,58 @@
++// ----------------------------------------------------------------------------
++// dpd_top_eco1_overlaps.sv : counts of same-cycle overlaps inside the top
++// ----------------------------------------------------------------------------
++// This monitor is bound into the design, so it stays out of the sign-off
++// bench's file list and runs in the simulator's runs of the patched bench.
++module dpd_top_eco1_overlaps #(
++  parameter string OVERLAP = "",
++  parameter string TEST    = ""
++) (
++  input logic clk,
++  input logic reset,
++  input logic first,
++  input logic second
++);
++  timeunit 1ns;
++  timeprecision 1fs;
++
++  int unsigned overlaps = 0;
++
++  // cycles out of reset only
++  always_ff @(posedge clk) begin
++    if (!reset && first && second) overlaps <= overlaps + 1;
++  end
++
++  final begin
++    string test;
++    if (!$value$plusargs("test=%s", test)) test = "workload";
++    $display("overlaps: %s seen %0d times", OVERLAP, overlaps);
++    if (test == TEST && overlaps == 0) begin
++      $error("overlaps: no %s in the %s run", OVERLAP, TEST);
++      $display("BENCH FAIL");
++    end
++  end
++endmodule
++
++// clearing cycle of TLM_SATURATED with a counted event
++bind dpd_regs dpd_top_eco1_overlaps #(
++  .OVERLAP ("clear of TLM_SATURATED in the cycle of an event"),
++  .TEST    ("ring")
++) u_saturated_clear_overlaps (
++  .clk    (clk),
++  .reset  (reset),
++  .first  (saturated_count_clear),
++  .second (saturated_event)
++);
++
++// A ring read whose field enters the store's field register at the edge
++// that ends the engine's data cycle. A flag taken from that register after
++// the data cycle would judge the report against the ring read's field.
++bind dpd_kernel_store dpd_top_eco1_overlaps #(
++  .OVERLAP ("ring read of the store in the engine's data cycle"),
++  .TEST    ("update")
++) u_store_read_overlaps (
++  .clk    (clk),
++  .reset  (reset),
++  .first  (engine_data_valid_q),
++  .second (ring_read_d3)
++);
