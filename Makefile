@@ -27,6 +27,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include scripts/power.mk
 
 .PHONY: all versions synth synth-lane synth-top synth-eco1 sim bench early equiv check signoff model ci ci-flow ci-floorplan FORCE
 all: synth
@@ -237,7 +238,7 @@ CI_JOBS        := 4
 CI_STEPS       := model $(addprefix bench-,$(LEVELS)) synth lane-final layout-top ci-flow \
                   $(addprefix early-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(CHECK_TARGETS) ci-floorplan \
                   eco-src eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts \
-                  eco-overlap-scripts eco-bench eco-layout
+                  eco-overlap-scripts eco-bench eco-layout power-scripts
 
 # The layout steps run one after another, and eco-src makes the patched
 # copy of the ECO. Every other step takes the files that they build as they
