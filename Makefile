@@ -28,6 +28,7 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 -include scripts/power.mk
+-include formal/formal.mk
 
 .PHONY: all versions synth synth-lane synth-top synth-eco1 sim bench early equiv check signoff model ci ci-flow ci-floorplan FORCE
 all: synth
@@ -238,7 +239,8 @@ CI_JOBS        := 4
 CI_STEPS       := model $(addprefix bench-,$(LEVELS)) synth lane-final layout-top ci-flow \
                   $(addprefix early-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(CHECK_TARGETS) ci-floorplan \
                   eco-src eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts \
-                  eco-overlap-scripts eco-bench eco-layout power-scripts
+                  eco-overlap-scripts eco-bench eco-layout power-scripts \
+                  formal-top formal-top-scripts
 
 # The layout steps run one after another, and eco-src makes the patched
 # copy of the ECO. Every other step takes the files that they build as they

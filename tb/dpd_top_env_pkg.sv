@@ -142,6 +142,10 @@ package dpd_top_env_pkg;
   // accepted, and through the blend of the last one
   int          lane_resync         [8] = '{default: 0};
 
+  // lanes that a test judges against each other instead of the predictor,
+  // which starts afresh when the test clears them during rst_dsp_n
+  bit          lane_unjudged       [8] = '{default: 0};
+
   // observed results by slot, kept while logging is on
   bit          lane_logging        [8] = '{default: 0};
   logic [31:0] lane_observed       [8][longint];

@@ -209,6 +209,10 @@ module dpd_top_lane_agent #(
   function automatic void take_slot(longint slot, bit valid, logic [31:0] data, logic [3:0] user);
     result_t result;
     bit tag, expect_accept;
+    if (lane_unjudged[LANE]) begin
+      take_unjudged_slot(slot, valid);
+      return;
+    end
     tag = valid && user[3];
     expect_accept = 0;
     if (tag) expect_accept = predict_tag(slot, int'(user[2:0]));
@@ -244,6 +248,16 @@ module dpd_top_lane_agent #(
       lane_transfers[LANE]++;
       lane_last_time[LANE] = $realtime;
     end
+  endfunction
+
+  // Only the valid bit of such a slot is known, and the next reset clears
+  // the predictor.
+  function automatic void take_unjudged_slot(longint slot, bit valid);
+    result_t result;
+    result.known = 0;
+    result.valid = valid;
+    result.value = '0;
+    results[slot] = result;
   endfunction
 
   function automatic int expected_ready(longint slot);

@@ -543,6 +543,7 @@ module dpd_top_tb;
     dsp_cycles(200);
     check_lane_registers();
     search_after_refusals();
+    short_schedules();
   endtask
 
   // ==========================================================================
@@ -907,6 +908,7 @@ module dpd_top_tb;
     $display("FIGURE link_latency_cycles %0d", latency);
     u_ring.expect_register(REG_PHASE_ERROR, 32'h0);
     check_lane_registers();
+    rearm_every_lane();
     shift_mode_check();
   endtask
 
@@ -1244,6 +1246,7 @@ module dpd_top_tb;
     for (int point = 0; point < 48; point++) sweep_telemetry_point(point);
     settle_reports();
     for (int point = 0; point < 48; point++) check_burst(62, point, sweep_accepted[point], 16);
+    tlm_reset_with_dsp_stopped();
   endtask
 
   // ==========================================================================
@@ -1390,6 +1393,65 @@ module dpd_top_tb;
       if (point > 7) applied += count + 1;
     end
     u_ring.expect_register(REG_TLM_COUNT, applied);
+    first_tags_after_reset();
+  endtask
+
+  // ==========================================================================
+  // First tags after a reset, in every lane alike
+  // ==========================================================================
+  // The eight lanes are one design fed alike, so their words must match at
+  // every link edge, whatever the outcome of a tag.
+  bit lanes_compared = 0;
+
+  always @(negedge clk_dsp) begin
+    if (lanes_compared) begin
+      for (int lane = 1; lane < 8; lane++) begin
+        if (sout_clk[lane] !== sout_clk[0] || sout_valid[lane] !== sout_valid[0] || sout_data[lane] !== sout_data[0])
+          fail($sformatf("lanes fed alike: lane %0d gives %b/%b/%h, lane 0 %b/%b/%h at edge %0d", lane,
+                         sout_clk[lane], sout_valid[lane], sout_data[lane], sout_clk[0], sout_valid[0], sout_data[0],
+                         dsp_edge));
+      end
+    end
+  end
+
+  // Every lane has the same one-entry schedule, set and samples, and takes
+  // its first tag in the first slot that its phase allows. Round by round,
+  // each after its own rst_dsp_n, the tag moves one slot later, from 64 to
+  // 104 cycles after release. The first fetch takes its 64 beats and at most
+  // 32 cycles more, so the rounds cross the cycle in which the idle half
+  // becomes ready. The outcome of each tag is judged across the lanes only.
+  task automatic first_tags_after_reset();
+    logic [15:0] addresses [$];
+    logic [31:0] words [$];
+    logic [31:0] samples [$];
+
+    for (int lane = 0; lane < 8; lane++) begin
+      addresses.push_back(schedule_address(lane, 0));
+      words.push_back(make_entry(47, 3, 0, 1));
+    end
+    write_words(addresses, words);
+    load_set(47, 16, 0);
+    settle_reports();
+    for (int sample = 0; sample < 20; sample++) samples.push_back(sample_below(16));
+    lanes_compared = 1;
+    for (int lane = 0; lane < 8; lane++) lane_unjudged[lane] = 1;
+    for (int delay = 64; delay <= 104; delay++) begin
+      @(negedge clk_dsp);
+      rst_dsp_n = 0;
+      for (int lane = 0; lane < 8; lane++) withdraw_lane(lane);
+      dsp_cycles(8);
+      release_dsp_reset();
+      for (int lane = 0; lane < 8; lane++)
+        foreach (samples[sample]) offer_sample(lane, samples[sample], sample == 0 ? 4'b1011 : 4'h0);
+      pulse_sysref_at(dsp_release_edge + delay - 10);
+      wait_offers();
+    end
+    lanes_compared = 0;
+    @(negedge clk_dsp);
+    rst_dsp_n = 0;
+    for (int lane = 0; lane < 8; lane++) lane_unjudged[lane] = 0;
+    dsp_cycles(8);
+    release_dsp_reset();
   endtask
 
   // ==========================================================================
@@ -1610,6 +1672,129 @@ module dpd_top_tb;
     release_dsp_reset();
     wait_tlm_ready();
     check_store(9, 17, 2);
+  endtask
+
+  // ==========================================================================
+  // Short schedules, kernel rows and schedule rows
+  // ==========================================================================
+  // Entry 0 of every schedule was written before entries 1 to 35, and
+  // entries 64 and 128 follow here. A schedule address bit that is lost or
+  // stuck then lets one of these writes land on entry 0.
+  task automatic check_schedule_address_bits();
+    logic [15:0] addresses [$];
+    logic [31:0] words [$];
+    for (int lane = 0; lane < 8; lane++) begin
+      addresses.push_back(schedule_address(lane, 64));
+      words.push_back($urandom);
+      addresses.push_back(schedule_address(lane, 128));
+      words.push_back($urandom);
+    end
+    write_words(addresses, words);
+    addresses.delete();
+    words.delete();
+    for (int lane = 0; lane < 8; lane++) begin
+      addresses.push_back(schedule_address(lane, 0));
+      words.push_back(schedule_word[lane][0]);
+    end
+    expect_words(addresses, words);
+  endtask
+
+  // Every lane runs a three-entry schedule of beams A, B and C from entry 0,
+  // whose set 0 was written before sets 1, 2, 4 and 8, and here before sets
+  // 16 and 32. A kernel bank row that loses or gains an address bit then
+  // reads the word of another set. The tags come in the following order.
+  //   A  accepted, and the fetch of B starts
+  //   C  refused 48 slots later while B fills, so B never becomes ready and
+  //      the search fetches the entry after C, which is A
+  //   B  refused, since the idle half holds A, and the search fetches C
+  //   C  accepted, and A is fetched next
+  //   D  a beam of no entry, refused, and the search comes back to A
+  //   A  accepted 128 slots after D
+  task automatic short_schedules();
+    logic [15:0] addresses [$];
+    logic [31:0] words [$];
+    int          beams [4];
+    int          sets [3] = '{0, 16, 32};
+    int          lengths [6] = '{48, 200, 128, 128, 128, 200};
+    int          order [6] = '{0, 2, 1, 2, 3, 0};
+
+    write_lane_enable(8'h00);
+    check_schedule_address_bits();
+    load_set(16, 16, 1);
+    load_set(32, 16, 0);
+    for (int lane = 0; lane < 8; lane++)
+      for (int entry = 0; entry < 3; entry++) begin
+        addresses.push_back(schedule_address(lane, entry));
+        words.push_back(make_entry(sets[entry], (lane + entry) % 8, 0, entry == 2));
+      end
+    write_words(addresses, words);
+    settle_reports();
+    write_lane_enable(8'hFF);
+    dsp_cycles(150);
+    for (int lane = 0; lane < 8; lane++) begin
+      beams = '{lane, (lane + 1) % 8, (lane + 2) % 8, (lane + 5) % 8};
+      foreach (order[dwell]) offer_dwell(lane, beams[order[dwell]], lengths[dwell], 16);
+    end
+    wait_offers();
+    dsp_cycles(200);
+
+    // LANE_COUNT ignores writes and is cleared by reads alone
+    addresses.delete();
+    words.delete();
+    for (int lane = 0; lane < 8; lane++) begin
+      addresses.push_back(16'(REG_LANE_COUNT + lane));
+      words.push_back($urandom);
+    end
+    write_words(addresses, words);
+    check_lane_registers();
+  endtask
+
+  // ==========================================================================
+  // Re-arm of every lane at once
+  // ==========================================================================
+  // Each lane lowers its ready from the write on and takes the next pulse
+  // as its phase, so no phase error follows.
+  task automatic rearm_every_lane();
+    for (int lane = 0; lane < 8; lane++) lane_rearm_unsure[lane] = 1;
+    u_ring.write_register(REG_SYSREF_REARM, 32'hFF);
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_rearm_pending[lane] = 1;
+      lane_rearm_unsure[lane]  = 0;
+    end
+    u_ring.expect_register(REG_PHASE_LOCKED, 32'h0);
+    pulse_sysref_at(dsp_edge + 11);
+    dsp_cycles(20);
+    u_ring.expect_register(REG_PHASE_LOCKED, 32'hFF);
+    check_phase_errors();
+  endtask
+
+  // ==========================================================================
+  // rst_tlm_n while clk_dsp is stopped
+  // ==========================================================================
+  // From pointers at zero, 21 reports leave every FIFO slot holding one of
+  // them, each applied once. A pulse of rst_tlm_n while clk_dsp stands still
+  // must empty the FIFO without applying a report again when clk_dsp runs.
+  task automatic tlm_reset_with_dsp_stopped();
+    @(negedge clk_tlm);
+    rst_tlm_n = 0;
+    tlm_cycles(8);
+    rst_tlm_n = 1;
+    wait_tlm_ready();
+    u_tlm.send(make_report(1, 61, 5, 2, 0, 0));
+    for (int report = 0; report < 20; report++) u_tlm.send(make_report(0, 61, 5, 2, 1, -1));
+    settle_reports();
+    @(negedge clk_dsp);
+    dsp_running = 0;
+    @(negedge clk_tlm);
+    rst_tlm_n = 0;
+    tlm_cycles(8);
+    rst_tlm_n = 1;
+    tlm_cycles(20);
+    if (tlm_tready !== 1'b0) fail("tlm_tready rose while clk_dsp was stopped after rst_tlm_n");
+    dsp_running = 1;
+    wait_tlm_ready();
+    settle_reports();
+    check_store(61, 5, 2);
   endtask
 
   // ==========================================================================

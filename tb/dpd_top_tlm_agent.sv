@@ -44,6 +44,21 @@ module dpd_top_tlm_agent (
     if (tlm_tready !== 1'b0) fail($sformatf("tlm_tready %b after rst_dsp_n assertion", tlm_tready));
   end
 
+  // The release of rst_tlm_n passes both stages of its synchronizer, and the
+  // FIFO leaves reset at the edge after them, so the port takes no report at
+  // the first three edges after the release.
+  int edges_since_release = 0;
+
+  always @(negedge rst_tlm_n) edges_since_release = 0;
+
+  always @(posedge clk_tlm) begin
+    if (rst_tlm_n && edges_since_release < 3) begin
+      edges_since_release++;
+      if (tlm_tready !== 1'b0)
+        fail($sformatf("tlm_tready %b at edge %0d after the release of rst_tlm_n", tlm_tready, edges_since_release));
+    end
+  end
+
   // ==========================================================================
   // Handshake
   // ==========================================================================

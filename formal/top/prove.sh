@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# prove.sh : one top-level proof against a mutated copy
+# ----------------------------------------------------------------------------
+# Usage: formal/top/prove.sh [--expect-fail] PROOF PATCH OUT
+#   PROOF  name of a .sby file in formal/top, without the extension
+#   PATCH  a mutation of one file of rtl/, kept in tests/cases
+#   OUT    run folder, emptied first
+# Run from the repository root. The released file and its patched copy sit
+# side by side in OUT, the copy's module renamed with the suffix _mutant.
+# The exit status is 0 when the proof ends DONE (PASS), or with
+# --expect-fail when it ends DONE (FAIL) on a failed assertion. A time-out,
+# an undecided proof or an error fails in both cases.
+set -euo pipefail
+
+expect=pass
+if [[ ${1:-} == --expect-fail ]]; then
+  expect=fail
+  shift
+fi
+if [[ $# -ne 3 ]]; then
+  sed -n 5,14p "$0" | sed 's/^# \{0,1\}//' >&2
+  exit 2
+fi
+proof=$1
+patch_file=$2
+out=$3
+timeout_s=${PROOF_TIMEOUT_S:-150}
+here=formal/top
+
+for file in "$here/$proof.sby" "$patch_file"; do
+  [[ -f $file ]] || { echo "prove: $file not found" >&2; exit 2; }
+done
+
+# the one RTL file that the patch names
+target=$(sed -n 's|^+++ b/\(rtl/[a-z_0-9]*\.sv\).*|\1|p' "$patch_file")
+if [[ $(printf '%s\n' "$target" | grep -c .) -ne 1 ]]; then
+  echo "prove: $patch_file must change exactly one file of rtl/" >&2
+  exit 2
+fi
+module=$(basename "$target" .sv)
+
+rm -rf "$out"
+mkdir -p "$out/tree/rtl"
+cp rtl/dpd_pkg.sv "$target" "$here"/*.sv "$here/$proof.sby" "$out/"
+cp "$target" "$out/tree/rtl/"
+
+# A patch that no longer applies exactly stops the run.
+patch --batch --fuzz=0 --quiet -d "$out/tree" -p1 < "$patch_file"
+if cmp -s "$target" "$out/tree/$target"; then
+  echo "prove: $patch_file changes nothing" >&2
+  exit 2
+fi
+sed "s/\\b$module\\b/${module}_mutant/g" "$out/tree/$target" > "$out/${module}_mutant.sv"
+
+status=0
+(cd "$out" && timeout "$timeout_s" sby -f "$proof.sby" > sby.log 2>&1) || status=$?
+verdict=$(grep -E 'DONE \((PASS|FAIL|UNKNOWN|TIMEOUT|ERROR)' "$out/sby.log" | tail -1 || true)
+echo "prove: $proof with $(basename "$patch_file"): ${verdict#*] }"; [[ -n $verdict ]] || echo "prove: no verdict (exit $status)"
+
+if [[ $expect == pass ]]; then
+  [[ $verdict == *"DONE (PASS"* ]]
+else
+  [[ $verdict == *"DONE (FAIL"* ]] && grep -q 'Assert failed' "$out/sby.log"
+fi
