@@ -240,7 +240,7 @@ CI_STEPS       := model $(addprefix bench-,$(LEVELS)) synth lane-final layout-to
                   $(addprefix early-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(CHECK_TARGETS) ci-floorplan \
                   eco-src eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts \
                   eco-overlap-scripts eco-bench eco-layout power-scripts \
-                  formal-top formal-top-scripts
+                  formal-lane formal-lane-scripts formal-top formal-top-scripts
 
 # The layout steps run one after another, and eco-src makes the patched
 # copy of the ECO. Every other step takes the files that they build as they

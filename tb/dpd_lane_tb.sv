@@ -1006,6 +1006,11 @@ module dpd_lane_tb;
     expect_tag(0, "tag of a fetch spoilt by a disable");
     traffic(20);
 
+    // The lane took only part of that fetch, so the next one must still
+    // take all 64 beats before kst_ready rises.
+    switch_to(3'd6, 6'd3, GAINS_FULL);
+    traffic(20);
+
     // A beat still in the boundary register at the reset edge is not
     // written. Both halves hold the same gains at the held entry, the
     // interrupted fetch brings other gains for it in that beat, and the

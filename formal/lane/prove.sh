@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# prove.sh : one lane proof against a patched copy of the RTL
+# ----------------------------------------------------------------------------
+# usage: formal/lane/prove.sh [--expect-fail] PROOF PATCH OUT
+# PROOF is a .sby file of formal/lane without its extension, PATCH a mutation
+# of rtl/ and OUT the run folder, which is emptied first. Run it from the
+# repository root. A time-out, an undecided proof or an error fails both
+# ways; --expect-fail passes only on a failed assertion.
+set -euo pipefail
+
+expect=pass
+if [[ ${1:-} == --expect-fail ]]; then
+  expect=fail
+  shift
+fi
+if [[ $# -ne 3 ]]; then
+  sed -n 5,9p "$0" | sed 's/^# //' >&2
+  exit 2
+fi
+proof=$1
+patch_file=$2
+out=$3
+timeout_s=${PROOF_TIMEOUT_S:-150}
+here=formal/lane
+
+# lane RTL without the package, which both copies share
+modules=(dpd_blend dpd_clock_divider dpd_clock_gate dpd_clock_mux dpd_complex_mult
+         dpd_envelope dpd_gain_ram dpd_kernel_switch dpd_lane dpd_link_output
+         dpd_link_phase dpd_sample_line dpd_tap_sum)
+
+for file in "$here/$proof.sby" "$patch_file"; do
+  [[ -f $file ]] || { echo "prove: $file not found" >&2; exit 2; }
+done
+
+rm -rf "$out"
+mkdir -p "$out/tree/rtl"
+cp rtl/dpd_pkg.sv tb/cells/asap7_cells.sv "$here"/*.sv "$here"/*.f "$here/$proof.sby" "$out/"
+for module in "${modules[@]}"; do
+  cp "rtl/$module.sv" "$out/"
+  cp "rtl/$module.sv" "$out/tree/rtl/"
+done
+
+# The patch must apply exactly, so a stale patch stops the run.
+patch --batch --fuzz=0 --quiet -d "$out/tree" -p1 < "$patch_file"
+if diff -rq rtl "$out/tree/rtl" > /dev/null 2>&1; then
+  echo "prove: $patch_file changes nothing" >&2
+  exit 2
+fi
+
+# Every module of the mutated copy takes the suffix _mutant.
+rename=()
+for module in "${modules[@]}"; do
+  rename+=(-e "s/\\b$module\\b/${module}_mutant/g")
+done
+for module in "${modules[@]}"; do
+  sed "${rename[@]}" "$out/tree/rtl/$module.sv" > "$out/${module}_mutant.sv"
+done
+
+status=0
+(cd "$out" && timeout "$timeout_s" sby -f "$proof.sby" > sby.log 2>&1) || status=$?
+tasks=$(sed -n '/^\[tasks\]/,/^\[/p' "$here/$proof.sby" | grep -cE '^[a-z_]+$' || true)
+(( tasks > 0 )) || tasks=1
+verdicts=$(grep -oE 'DONE \((PASS|FAIL|UNKNOWN|TIMEOUT|ERROR)' "$out/sby.log" | sed 's/DONE (//' || true)
+passed=$(grep -c PASS <<< "$verdicts" || true)
+failed=$(grep -c FAIL <<< "$verdicts" || true)
+ended=$(grep -c . <<< "$verdicts" || true)
+echo "prove: $proof with $(basename "$patch_file"): $passed of $tasks tasks passed, $failed failed, exit $status"
+
+if [[ $expect == pass ]]; then
+  (( status == 0 && ended == tasks && passed == tasks ))
+else
+  (( ended == tasks && failed > 0 && passed + failed == tasks )) && grep -q 'Assert failed' "$out/sby.log"
+fi
