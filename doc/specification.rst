@@ -315,9 +315,10 @@ In each cycle of a transfer between clocks         sweep_tlm, sweep_ring, reset_
 
 The tests of TLM_SATURATED and the new ID are added to the existing runs
 of the top testbench, which keeps the twelve runs that the sign-off bench
-allows. The testbench, RTL and model of release 1.0 stay unchanged, and
-the changes to them are patches (section 9.1). The cases of the change
-and the top runs that cover them are named in the following table.
+allows. The RTL and model of release 1.0 stay unchanged, and the changes
+of revision 1.1 to them and to the testbench are patches (section 9.1).
+The cases of the change and the top runs that cover them are named in the
+following table.
 
 =================================================  ===================================================
 Case                                               Top runs
@@ -327,9 +328,10 @@ Q clamped alone, at +8191 and at -8192             update
 Both parts clamped, counted once                   update
 Sums that land exactly on a bound, not counted     update
 Write reports of extreme values, not counted       update
-Ring reads of the store beside the update engine   update
+Ring reads of the store in the data cycle          update, counted by the overlap monitor
 Clear by a read and clear by a write               ring
-A clear and an event in one cycle                  ring
+A clear and an event in one cycle                  ring, counted by the overlap monitor
+Count over random reports under traffic            workload
 ID reads 0x44500002                                ring, reset_dsp, reset_tlm, reset_ring, random_start
 rst_dsp_n alone in mid-count, then an access       reset_dsp
 rst_tlm_n alone with clamped reports in the FIFO   reset_tlm
@@ -343,7 +345,11 @@ clk_dsp reset or a read of the register clears it. The update run also
 checks the mirror against a hand count of its seventeen field cases, eight
 of which are clamped. In its store case, 96 add reports alternate between
 a field that never clamps and one that always does, while eight ring reads
-of the store fetch fields that would judge each report the other way.
+of the store fetch fields that would judge each report the other way. The
+reports use even banks and the reads odd ones. A ring read can therefore
+be granted in the cycle after the engine's read, and its field then
+enters the store's field register at the edge that ends the engine's data
+cycle, which is the case that section 3.4 describes.
 
 The bench cannot place a clear in the cycle of an event directly. The ring
 run therefore sends 300 clamped reports to one field and reads the
@@ -352,6 +358,46 @@ register 18 times back to back beside them. The reads must add up to the
 The reads are 80 ns (112.8 clk_dsp cycles) apart, and the engine applies a
 report every 6 cycles while the stream lasts, so the clearing cycle of
 every fifth read meets an event.
+
+The workload run reads TLM_SATURATED at its end and compares it with the
+mirror. The first of its 200 reports to each field is a write report,
+whatever operation was drawn for it, so every later add report is made
+onto a known field and the count does not depend on the start state of
+the store. With the default seed, 88 reports change from add to write,
+and 7 of the 13 add reports that remain are clamped. The run keeps its
+200 reports and its rate figure, and the read of the register adds 254
+clk_dsp cycles (180 ns) to its end. The activity that the power check
+takes from this run changes by these reports and cycles.
+
+The overlaps of the ring and update runs take place in cycles that the
+ports do not show, so the monitor ``dpd_top_eco1_overlaps`` counts them.
+It is bound into the register block, where it counts the cycles in which
+an access of 0x0006 clears TLM_SATURATED while an event is counted, and
+into the kernel store, where it counts the cycles in which the field of a
+ring read enters the field register at the end of the engine's data
+cycle. Every run prints both counts, and a ring run or an update run
+whose own count is zero fails. With the default seed the ring run counts
+3 clears in the cycle of an event and the update run 2 ring reads in the
+engine's data cycle.
+
+The monitor runs in the runs of the patched testbench on the patched RTL
+(``make eco-sim``) and is not part of the sign-off bench. The sign-off
+bench may not reach inside the design, by hierarchical references or by
+a bind, and its gate-level runs do not keep the monitored names. Nor can
+the overlaps be counted at the ports, since they depend on the latency of
+the ring crossing, which the interface does not fix. The sign-off bench
+keeps the checks of the sums and of the mirror.
+
+The bad input of the monitor is a deliberate test change,
+``tests/cases/eco1_overlaps_shifted.patch``, which moves the reports of
+both cases to banks of the other parity. In the ring run the engine's
+read is then granted one cycle earlier, and each clear that met an event
+comes one cycle after it. In the update run the reports then share the
+parity of the ring reads, which are granted two cycles after the
+engine's read, so their fields arrive one cycle after the data cycle.
+``make eco-overlap-scripts`` runs both cases on the changed testbench.
+It passes only when the testbench itself passes and each run fails
+through the monitor's message for its own overlap.
 
 In the reset_dsp run, ``rst_dsp_n`` is asserted while a burst of clamped
 reports is being applied. The burst's field shows that at least one
@@ -401,24 +447,225 @@ The tests of revision 1.1 leave the following gaps:
   register block alone, with its properties bound to the counter inside
   it. The clamp detection of the update engine is covered by the bench
   runs only.
-* The clear in the cycle of an event and the ring reads of the store in
-  the engine's data cycle rest on the spacing of the runs' accesses. The
-  bench does not check that these overlaps occur, so a later change of
-  timing could lose them without a failure, and the sums would still
-  pass.
+* The overlaps are counted only in the runs of ``make eco-sim``, not in
+  the sign-off bench or its gate-level runs. The ring run's reads meet
+  five of the six cycles of the report stream's period, so a change of
+  one cycle in the timing of the stream can lose its overlaps. The count
+  then fails the run, and the spacing must be chosen again.
 * The ring refuses accesses until its reset handshake has ended, so the
   read of TLM_SATURATED after ``rst_dsp_n`` is retried and reaches the
   register block about 200 ns after release. It covers the first access
   that the design accepts, not the first clk_dsp cycle.
-* The workload run does not check TLM_SATURATED. Its reports add onto
-  sets that are never written, so the count would depend on the random
-  start state of the store.
+* The workload run's count is small and depends on the seed, because
+  most of its reports are the first to their field and are therefore
+  write reports.
 * The default mutant draw of the sign-off bench places no mutant on the
   new logic. Mutants of the new lines made by hand were caught by the
   bench except three changes of the all-ones compare (the hold removed,
   and the compare made against 0xFFFE or 0x7FFF), since no run reaches
   0xFFFF. The proof fails on each of the three, and the first is kept as
   its bad input.
+
+5.4 Top mutant survivors
+------------------------
+
+The mutant draws of the top bench with seeds 2 and 3 left twelve mutants of
+release 1.0 logic alive, and the bench of revision 1.1 left the same ones.
+Each is now answered by a test in one of the twelve runs of the top
+testbench, which observes the ports only, or by a proof that the mutant
+changes no port. The survivors and their answers are listed in the
+following table.
+
+====  ===  ==============================================================  ========================
+Seed  No.  Mutant                                                          Answer
+====  ===  ==============================================================  ========================
+2     10   bit 1 of the beat counter of streamer 7 inverted                proof ``streamer_beat``
+2     17   lane 6 keeps its lock through a SYSREF re-arm                   sysref
+2     27   row address bit 5 of kernel bank 2 stuck at 1                   switching
+2     94   a refusal in lane 5 spoils no running fetch                     switching
+2     99   sequencer 5 wraps also at the end of an exhausted search        proof ``dwell_wrap``
+2     101  lane 4 reports its idle half free while disabled                reset_repeat
+3     4    telemetry FIFO cleared while its request is still open          sweep_tlm
+3     18   bit 0 of the lower clamp bound of the lane 7 tap sum inverted   proof ``tap_sum_smallest``
+3     23   schedule address bit 6 of sequencer 5 stuck at 0                switching
+3     29   first stage of the clk_tlm reset synchronizer not reset         reset_repeat, reset_dsp,
+                                                                           reset_tlm, sweep_tlm,
+                                                                           random_start
+3     91   a write of LANE_COUNT clears the count                          switching
+3     102  sequencer 0 never ends a search at the last entry fetched       switching
+====  ===  ==============================================================  ========================
+
+Where a table entry names several runs, the first is the run that the
+draw reports. Repeated with the new tests, the draw of seed 2 catches 29 of
+30 mutants and 19 of 20 in control logic, and the draw of seed 3 catches
+29 of 30 and 20 of 20. The mutants left alive are those of the three
+proofs. The default draw still catches 30 of 30 and 20 of 20, and the runs
+still reach 99.24% of the lines and 98.48% of the branches of the RTL.
+
+The tests added to the switching run follow the searches after refusals.
+Entries 64 and 128 of every schedule are written after entry 0 and entries
+1 to 35, and entry 0 is read back, so that a lost or stuck schedule
+address bit lets one of these writes land on entry 0. Set 0 of the kernel
+store was written before sets 1, 2, 4 and 8, and sets 16 and 32 follow.
+Every lane then fetches set 0 and applies it to samples of the first 16
+envelope entries, one in each bank, so that a kernel bank row that loses
+or gains an address bit returns the word of another set. Every lane runs a
+three-entry schedule of beams A, B and C. A tag of C 48 slots after the
+accepted tag of A falls into the fetch of B and must leave it not ready,
+so that a later tag of B is refused. A tag of a beam that no entry holds
+must end its search when it comes back to the last entry fetched, since a
+tag 128 slots later must be accepted. Writes to LANE_COUNT of every lane
+must leave the counts as they are.
+
+The sysref run re-arms every lane with one write to SYSREF_REARM before it
+enters shift mode. Each lane must lower its ready at once and take the
+next pulse as its phase. The sweep_tlm run ends with 21 reports that leave
+every FIFO slot holding one of them, and then pulses ``rst_tlm_n`` while
+clk_dsp is stopped. No report may be applied again once clk_dsp runs. In
+every run the telemetry agent checks that the port takes no report at the
+first three clk_tlm edges after the release of ``rst_tlm_n``, because the
+release passes both stages of its synchronizer and the FIFO leaves reset
+at the edge after them (section 3.6).
+
+The reset_repeat run ends with 41 rounds, each after its own ``rst_dsp_n``.
+Every lane has the same one-entry schedule, set and samples, and takes its
+first tag in the first slot that its SYSREF phase allows. From round to
+round the tag moves one slot later, from 64 to 104 cycles after release,
+across the cycle in which the first fetch makes the idle half ready. The
+outcome of these tags is not predicted. The eight lanes are one design fed
+alike, so their link words must be equal at every edge of the rounds.
+
+The three proofs use SymbiYosys with smtbmc and Z3 in ``formal/top``. Each
+is a miter of the released module against a copy that carries the mutant
+as a patch in ``tests/cases``, and each must fail on a second patch whose
+mutant does change a port. The proofs, their starting states and their bad
+inputs are listed in the following table. No input is constrained after
+the start.
+
+========================  ================================  ===================================  ===========================================
+Proof                     Mutant patch                      Start of both copies                 Bad input, failing assertion
+========================  ================================  ===================================  ===========================================
+``streamer_beat``         top_mutant_streamer_beat          one state, reset in the first        top_mutant_streamer_beat_low, bit 0
+                                                            cycle (interface section 8)          inverted, access row at step 10
+``tap_sum_smallest``      top_mutant_tap_sum_smallest       one state, any                       top_mutant_tap_sum_smallest_high, bit 1
+                                                                                                 inverted, result at step 1
+``dwell_wrap``            top_mutant_dwell_wrap             one state that a reset leaves        top_mutant_dwell_revisit, mutant 102 of
+                                                            (interface section 8)                seed 3, ports at step 8
+========================  ================================  ===================================  ===========================================
+
+The beat counter of a streamer uses only its bits 5 and 4 and its final
+value, and with bit 1 inverted it still passes the same values in each
+group of four beats, in another order, so the rows and the 64 beats stay
+as they were. A shifted sum equal to the lower bound gives 0x8000 whether
+the compare includes the bound or not. The wrap at an exhausted search
+moves only the epoch of the stream, and only in a cycle in which the lane
+has just been disabled. The epoch serves only to drop the reads of an
+abandoned stream, and the proof shows that both copies drop the same
+reads. The schedule RAM of the sequencer proof is replaced by free read
+data that both copies share, and the proof also shows that both copies
+drive the pins of the RAM alike. Each proof ends in under 20 seconds.
+
+The tests of this section leave the following gaps:
+
+* The proofs cover one module each, from a start after reset, and take the
+  mutant at the one instance that the draw chose. The same change in the
+  other streamers, tap sums and sequencers is covered by the same proof,
+  because their RTL is the same.
+* The test of mutant 101 judges the lanes against each other, not against
+  the specification, because the specification bounds the time of the
+  first fetch but does not fix it. A change that moved every lane alike
+  would pass it.
+* The sweep of that test covers 41 slots between the bounds of the first
+  fetch after reset. It does not repeat the sweep after a lane is enabled
+  again.
+
+5.5 Lane mutant survivors
+-------------------------
+
+The default mutant draw of the lane bench and the draws with seeds 2 and 3
+left eight mutants alive. One is now caught by a test of the lane
+testbench, which observes the ports only. The other seven change no port
+of the lane under the documented use, which a proof shows for each. The
+survivors and their answers are listed in the following table.
+
+==========================================================  ===============  ===================================
+Mutant                                                      Draw             Answer
+==========================================================  ===============  ===================================
+A start does not restart the beat count of the fetch        seed 2           resets run
+Half B select of the blend stuck at 1                       default          proof ``blend_select``
+Bit 7 set in the half B operand that the select drops       default          proof ``blend_select``
+Write clock gate enable stuck at 1                          default          proof ``lane_write_gate``
+Write clock gate test enable stuck at 0                     seed 2           proof ``lane_write_gate``
+Write clock gate test enable inverted                       seed 3           proof ``lane_write_gate``
+Tap sum flags without their reset                           seed 3           proof ``lane_flag_reset``
+Phase twin of the link clock divider without its reset      seed 3           proof ``lane_phase_reset``
+==========================================================  ===============  ===================================
+
+The resets run disables the lane in the middle of a fetch, enables it
+again and then switches to a new set. The lane took only part of the
+interrupted fetch, so a beat count that a start does not clear ends the new
+fetch early, and ``kst_ready`` rises before the 64th beat. Repeated with
+this test, the seed 2 draw reports the mutant caught by the resets run.
+
+Each proof compares the released RTL with a copy that carries the mutation
+as a patch in ``tests/cases`` (SymbiYosys with smtbmc and Z3). The script
+``formal/lane/prove.sh`` applies the patch and runs the proof, and a
+time-out or an undecided proof counts as a failure. Each proof must also
+fail on a second patch whose mutant changes a port, and each ends within
+25 seconds. The proofs, their assumptions and their failing inputs are
+listed in the following table.
+
+======================  ==============================================  ==========================================
+Proof                   Assumptions                                     Must fail on
+======================  ==============================================  ==========================================
+``blend_select``        none                                            half B select stuck at 0
+``lane_write_gate``     ``scan_mode`` static, either value              write clock gate enable stuck at 0
+                        (interface, section 2)
+``lane_flag_reset``     functional mode (interface, section 2);         tap sum flags held in reset
+                        ``rst_dsp_n`` low for at least 8 clk_dsp
+                        cycles (interface, section 8)
+``lane_phase_reset``    as ``lane_flag_reset``                          phase twin held in reset
+======================  ==============================================  ==========================================
+
+The blend proof shows for ``dpd_blend`` alone that the gain two edges after
+any state is the same in both copies. The select of half B is low exactly
+when the weight of half B is zero, so the operand that the mutants change
+is always multiplied by zero. The proof is split into two tasks by the
+value of the select.
+
+The lane proofs compare two copies of ``dpd_lane`` that start in the same
+state. They show by induction that every port agrees in every cycle. Each
+proof step is one clk_dsp cycle, and the gated write clock is modelled as a
+load enable of its registers. The gain RAMs are cut out. Both copies read
+the same free words, and the proof requires the same read address and, at
+every write, the same write address, data and mask. The link register is
+modelled at the rising edges of the divided clock, and the pair it takes is
+also compared after each of those clk_dsp edges, as the simulator gives it.
+
+The write clock gate mutants change only when the write stage loads. The
+RAM writes only after an edge at which the gate was open in both copies, so
+the extra or missing loads are never written. The reset mutants leave stale
+values in the first edges of a reset, which the pipeline and the pair
+register clear before the reset ends. The phase twin may also stay out of
+step with the divider after the reset, but only until the next SYSREF phase
+is taken, and until then the lane takes no sample and every result is zero.
+With a shorter reset the proofs fail with a counterexample on the link
+word: the tap sum flags need at least 6 clk_dsp cycles and the phase twin
+at least 5, against the minimum of 8.
+
+The proofs leave the following gaps:
+
+* The reset proofs cover the functional mode only. In shift mode the link
+  register loads at every clk_scan edge, also in reset, and the
+  specification defines no link output there.
+* The lane proofs stand on the cut of the gain RAMs, and the blend proof on
+  the fact that each gain depends only on the inputs of the two edges
+  before it.
+* The failing input of the write clock gate proof fails on the write check
+  of the RAMs, which stands for the ports behind them. The failing inputs
+  of the reset proofs fail first on a register inside the lane. A bounded
+  run of the same proof that continues past the first failure also fails
+  on the ports.
 
 6 Budgets
 =========
@@ -752,3 +999,45 @@ release 1.0.
      - within 1 flop
      - 483 to 484
      - 484 to 485 flops
+
+10 Power
+========
+
+10.1 Workloads
+--------------
+
+Power is given at TT from the workload run of each level, without cell
+delays, so glitch power is not included (record R09). Both runs clock
+clk_dsp at 1.41 GHz. The lane run carries a sample in 98.7% of its
+slots, writes the gain RAMs in 38% of its cycles and blends 32 times in
+5,390 slots. The top run adds clk_tlm at 390.625 MHz and clk_ring and
+clk_scan at 100 MHz, drives the lanes' sample ports in 14% of its
+cycles and accesses each kernel bank in 3.3% of them. The top counts each
+lane at the power of the lane run. The RAM views are typical only and
+charge a fixed energy on every clock edge, whether the RAM is accessed or
+not, so every figure that contains RAM power is an estimate (marked E).
+
+10.2 Figures
+------------
+
+The power of revision 1.1 is listed in the following table, in mW.
+
+===============================  ==========  ========================
+Part                             dpd_lane    dpd_top without lanes
+===============================  ==========  ========================
+Total                            57.56 E     183.39 E
+RAM models                       36.91 E     150.35 E
+RAM clock pins, in the above     30.34 E     91.03 E
+Tap multipliers                  11.46       .
+Fetch streamers                  .           12.99
+Clock tree                       2.39        8.33
+Register clock pins              4.79        12.43
+Leakage of the standard cells    0.055       0.267
+===============================  ==========  ========================
+
+With its eight lanes the top draws 643.87 mW (E), of which 445.6 mW are
+RAM models. More than half of the lane's 20.65 mW in standard cells goes
+to the tap multipliers, whose operands change in every occupied slot. In
+the top's workload 95% of its registers change in under a tenth of the
+cycles and none is gated, so clock takes 20.76 mW of the top's 33.04 mW
+in standard cells.
