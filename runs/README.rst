@@ -9,7 +9,9 @@ Runs
 Each run that decided something has a record in this folder. The runs are
 listed in the following table. ``signoff.csv`` holds the main figures of
 runs 27 and 28 (release 1.0) and of run 39 (revision 1.1), as the
-sign-off command wrote them with ``--record``; its record check compares later runs with it. Slacks are at SS for setup and the worst
+sign-off command wrote them with ``--record``, renewed for the bench and
+power groups by runs 50, 51 and 56. Its record check compares later runs
+with it. Slacks are at SS for setup and the worst
 corner for hold; a dash marks a figure that the run did not reach.
 
 ====  ========  ==============  ==========  =========  =========  ========  =====  =============  ========================
@@ -111,3 +113,35 @@ Run   Level         Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  
 Run 31 read its timing before the parasitics of the routed change were
 loaded, so its figures are estimates. The slacks of runs 31 to 35 are the
 flow's own, after the ECO's route or final stage.
+
+Runs 41 to 58 repeat groups of the sign-off command (``--only``) on the
+release build of revision 1.1, with no layout run. Runs 41 to 43 are its
+power check alone (record R09). Runs 44 to 49 are mutant draws with
+seeds 2 and 3 on the benches of release 1.1, and runs 50 to 58 the
+recording runs and draws on the extended benches (record R10). They are
+listed in the following table.
+
+====  ============  ============================================  ===========================  ===========
+Run   Level         Checks                                        Result                       Record
+====  ============  ============================================  ===========================  ===========
+41    dpd_lane      power                                         57.56 mW                     r09_power
+42    dpd_top       power                                         643.82 mW                    r09_power
+43    dpd_top_eco1  power                                         643.87 mW                    r09_power
+44    dpd_lane      mutants, seed 2                               29 of 30, 19 of 20           r10_bench
+45    dpd_lane      mutants, seed 3                               28 of 30, 19 of 20           r10_bench
+46    dpd_top       mutants, seed 2                               27 of 30, 17 of 20           r10_bench
+47    dpd_top_eco1  mutants, seed 2                               27 of 30, 17 of 20           r10_bench
+48    dpd_top       mutants, seed 3                               26 of 30, 18 of 20           r10_bench
+49    dpd_top_eco1  mutants, seed 3                               26 of 30, 18 of 20           r10_bench
+50    dpd_top       design, bench, mutants, coverage, gatesim,    pass, 643.82 mW recorded     r10_bench
+                    power, recorded
+51    dpd_top_eco1  the same                                      pass, 643.85 mW recorded     r10_bench
+52    dpd_top_eco1  mutants, seed 2                               29 of 30, 19 of 20           r10_bench
+53    dpd_top_eco1  mutants, seed 3                               29 of 30, 20 of 20           r10_bench
+54    dpd_top       mutants, seed 2                               29 of 30, 19 of 20           r10_bench
+55    dpd_top       mutants, seed 3                               29 of 30, 20 of 20           r10_bench
+56    dpd_lane      design, bench, mutants, coverage, gatesim,    pass, 57.56 mW recorded      r10_bench
+                    power, recorded
+57    dpd_lane      mutants, seed 2                               29 of 30, 20 of 20           r10_bench
+58    dpd_lane      mutants, seed 3                               28 of 30, 19 of 20           r10_bench
+====  ============  ============================================  ===========================  ===========

@@ -39,7 +39,7 @@ dpd_top_eco1,hold_slack_ns,0.003975
 dpd_top_eco1,max_delays_ns,13.2692
 dpd_top_eco1,multicycles,3
 dpd_top_eco1,period_ns,0.7092
-dpd_top_eco1,power_mw,643.866
+dpd_top_eco1,power_mw,643.848
 dpd_top_eco1,setup_slack_ns,0.020448
 dpd_top_eco1,synth_cells,30008
 dpd_top_eco1,timed_endpoints,39774
