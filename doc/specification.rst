@@ -1036,7 +1036,8 @@ Leakage of the standard cells    0.055       0.267
 ===============================  ==========  ========================
 
 With its eight lanes the top draws 643.87 mW (E), of which 445.6 mW are
-RAM models. More than half of the lane's 20.65 mW in standard cells goes
+RAM models. The workload of revision 1.1 was later changed to write each
+field before it adds to it, and gives 643.85 mW (record R10). More than half of the lane's 20.65 mW in standard cells goes
 to the tap multipliers, whose operands change in every occupied slot. In
 the top's workload 95% of its registers change in under a tenth of the
 cycles and none is gated, so clock takes 20.76 mW of the top's 33.04 mW

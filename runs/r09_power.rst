@@ -50,7 +50,9 @@ Pins annotated                91,562      175,397     175,979
 ============================  ==========  ==========  ============
 
 The ECO adds 0.05 mW to the top, in the register block (0.03 mW), the
-clock tree and the update engine.
+clock tree and the update engine. After these runs the workload of revision 1.1 was changed to
+write each field before it adds to it (record R10), and its recording run
+gave 643.85 mW. The tables of this record are those of run 43.
 
 2 Method
 ========
