@@ -495,12 +495,13 @@ Seed  No.  Mutant                                                          Answe
 3     102  sequencer 0 never ends a search at the last entry fetched       switching
 ====  ===  ==============================================================  ========================
 
-Where a table entry names several runs, the first is the run that the
-draw reports. Repeated with the new tests, the draw of seed 2 catches 29 of
-30 mutants and 19 of 20 in control logic, and the draw of seed 3 catches
-29 of 30 and 20 of 20. The mutants left alive are those of the three
-proofs. The default draw still catches 30 of 30 and 20 of 20, and the runs
-still reach 99.24% of the lines and 98.48% of the branches of the RTL.
+Where a table entry names several runs, each of them fails with the mutant
+in, and the draw reports whichever failed first. Repeated with the new
+tests, the draw of seed 2 catches 29 of 30 mutants and 19 of 20 in control
+logic, and the draw of seed 3 catches 29 of 30 and 20 of 20. The mutants
+left alive are those of the three proofs. The default draw still catches
+30 of 30 and 20 of 20, and the runs still reach 99.24% of the lines and
+98.48% of the branches of the RTL.
 
 The tests added to the switching run follow the searches after refusals.
 Entries 64 and 128 of every schedule are written after entry 0 and entries

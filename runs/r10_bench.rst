@@ -111,6 +111,24 @@ Run   Level         Commit   Checks                        All        Control   
 58    dpd_lane      6373226  mutants, seed 3               28 of 30   19 of 20   .
 ====  ============  =======  ============================  =========  =========  ==================
 
+The verdicts of the answered mutants in the draws of runs 54, 55, 56, 57
+and 58 are excerpted below from their ``mutants.csv`` (number, draw,
+verdict, first run that failed). Each caught mutant fails the run that
+its new test sits in, and each survivor is one of the proved ones.
+
+.. code-block:: text
+
+   run 54  17,all,caught,test=sysref             run 55   4,all,caught,test=sweep_tlm
+   run 54  27,all,caught,test=switching          run 55  23,all,caught,test=switching
+   run 54  94,control,caught,test=switching      run 55  29,all,caught,test=random_start
+   run 54 101,control,caught,test=reset_repeat   run 55  91,control,caught,test=switching
+   run 54  10,all,survived (streamer_beat)       run 55 102,control,caught,test=switching
+   run 54  99,control,survived (dwell_wrap)      run 55  18,all,survived (tap_sum_smallest)
+   run 57  91,control,caught,test=resets         run 57  12,all,survived (lane_write_gate)
+   run 58  12,all,survived (lane_write_gate)     run 58  20,all,survived (lane_flag_reset)
+   run 58  99,control,survived (lane_phase_reset)
+   run 56  12,all,survived (lane_write_gate)     run 56  14 and 25,all,survived (blend_select)
+
 Every recording run passed design, bench, coverage, mutants, gate
 simulation and power. Coverage is given as lines and branches. The
 survivors of runs 50 to 58 are exactly the proved mutants. The benches'
