@@ -135,6 +135,15 @@ survivors of runs 50 to 58 are exactly the proved mutants. The benches'
 runs took 0.14 s (lane), 10.3 s (top) and 11.7 s (ECO top) of simulation
 in runs 56, 50 and 51, against the 40 s that the command allows.
 
+CI
+==
+
+CI on a clean checkout of commit 369665c, with an empty home folder,
+passed its 41 steps in 1,355 s, four at a time. The new steps are the
+overlap monitor's bad input, the four targets of the proofs and the
+power breakdown's bad input, which took 199 s together. The commits after
+369665c change only documents and tool notes.
+
 Not run
 =======
 
