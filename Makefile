@@ -27,6 +27,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include rev2/rev2.mk
 -include scripts/power.mk
 -include formal/formal.mk
 

@@ -1,0 +1,171 @@
+# ----------------------------------------------------------------------------
+# clock.tcl : dpd_top clock trees through the gates, setup repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+stage_begin clock
+stage_load_scenes place
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+remove_unnamed_hold_buffers
+
+# ============================================================================
+# Root muxes
+# ============================================================================
+
+# Each root mux sits at its clock port in the fastest flavor.
+foreach mux_name $clock_muxes {
+  set mux [$block findInst $mux_name]
+  set port_net [[iterm_named $mux A1] getNet]
+  set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+  regsub {_ASAP7_75t_(R|L)$} [[$mux getMaster] getName] {_ASAP7_75t_SL} faster
+  replace_cell [get_cells $mux_name] $faster
+  $mux setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [dbu 2.0]}]
+}
+detailed_placement
+
+# ============================================================================
+# Trees
+# ============================================================================
+
+# The clk_dsp port net keeps only the lanes' clock pins, so that its tree
+# matches the taps to the lanes. The root mux and the RAMs join after.
+set dsp_mux    [$block findInst $dsp_clock_mux]
+set port_net   [[iterm_named $dsp_mux A1] getNet]
+set mux_input  [detach_clock_pins [list [iterm_named $dsp_mux A1]]]
+
+# Each RAM's gate stands at the RAM's clock pin, or as near as the rows
+# allow, drives it as strongly as the tree's buffers do, and joins the tree
+# there in place of the RAM.
+set ram_gates     {}
+set gated_nets    {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set at_ram 0
+  foreach pattern $ram_gate_patterns {
+    if {[string match $pattern [$inst getName]]} {
+      set at_ram 1
+    }
+  }
+  if {!$at_ram} {
+    lappend gated_nets [[[iterm_named $inst GCLK] getNet] getName]
+    continue
+  }
+  lappend ram_gates [iterm_named $inst CLK]
+  replace_cell [get_cells [$inst getName]] $ram_gate_cell
+  foreach load [[[iterm_named $inst GCLK] getNet] getITerms] {
+    if {[[$load getMTerm] getName] in $ram_clock_pins} {
+      lassign [pin_location $load] x y
+      $inst setLocation $x $y
+    }
+  }
+}
+if {[llength $ram_gates] != $ram_gate_count} {
+  error "[llength $ram_gates] RAM clock gates found, not $ram_gate_count"
+}
+detailed_placement
+set ram_clocks [detach_clock_pins $ram_gates]
+
+# The gated register clocks are trees of their own below their gates.
+set tree_nets [list [$port_net getName]]
+foreach mux_name $clock_muxes {
+  lappend tree_nets [[output_net_of $mux_name Y] getName]
+}
+lappend tree_nets {*}$gated_nets
+puts "gates: [llength $ram_gates] at RAM clock pins, [llength $gated_nets] on register groups"
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones
+
+# The root mux hangs on a twin of the lane tap nearest to it, so that the
+# top's registers follow the lanes' taps as the lanes' own registers do.
+set taps {}
+foreach iterm [macro_clock_pins $lane_master $clock_port] {
+  lappend taps [[net_driver [$iterm getNet]] getInst]
+}
+lassign [$dsp_mux getLocation] mux_x mux_y
+set tap    [nearest_instance $mux_x $mux_y $taps]
+set twin   [odb::dbInst_create $block [$tap getMaster] dsp_root_tap]
+set twin_net [odb::dbNet_create $block dsp_root_tap_net]
+$twin_net setSigType CLOCK
+[iterm_named $twin A] connect [[iterm_named $tap A] getNet]
+[iterm_named $twin Y] connect $twin_net
+[lindex $mux_input 0] connect $twin_net
+$twin setLocation $mux_x $mux_y
+$twin setPlacementStatus PLACED
+
+set register_root [output_net_of $dsp_clock_mux Y]
+hang_on_leaves $ram_clocks $register_root ram_clock $ram_clock_reach
+detailed_placement
+report_cts -out_file $build_dir/reports/clock.cts
+
+# clk_scan reaches the root muxes and every lane's scan clock pin, and is
+# a clock in shift alone.
+set scan_clock_net [[$block findBTerm $scan_clock_port] getNet]
+$scan_clock_net setDoNotTouch 0
+set scan_clock_net [$scan_clock_net getName]
+clock_tree_synthesis -clk_nets [list $scan_clock_net] -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+foreach scene [mode_scenes func] {
+  set arrivals [dict values [register_arrivals clk_dsp $scene]]
+  puts [format "clock: %s clk_dsp registers %.1f to %.1f ps, mean %.1f ps" $scene \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_of $arrivals]]
+  foreach master [list $lane_master $bank_master $schedule_master] pin [list $clock_port clk clk] {
+    foreach iterm [macro_clock_pins $master $pin] {
+      set name [[$iterm getInst] getName]/$pin
+      with_output_to_variable text {report_arrival -scene $scene -digits 1 [get_pins $name]}
+      regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late
+      puts [format "clock: %s %s %.1f to %.1f ps, slew %.1f ps" $scene $name $early $late \
+        [get_property [get_pins $name] slew_max]]
+    }
+  }
+}
+
+# ============================================================================
+# Setup behind the tree
+# ============================================================================
+
+# A clock that is constant in one mode is a plain net to repair there, so
+# the trees are fixed before any repair.
+foreach net_name [clock_tree_nets [list $clock_port clk_tlm clk_ring $scan_clock_port] $clock_muxes] {
+  [$block findNet $net_name] setDoNotTouch 1
+}
+
+# So are the trees behind the gates, since shift mode passes no edge
+# through a gate whose test pin is held high.
+set queue [lmap net_name $gated_nets { $block findNet $net_name }]
+foreach gate_pin $ram_gates {
+  lappend queue [[iterm_named [$gate_pin getInst] GCLK] getNet]
+}
+while {[llength $queue] > 0} {
+  set net   [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+      lappend queue [[iterm_named [$iterm getInst] Y] getNet]
+    }
+  }
+}
+
+read_modes_behind_tree [list func $sdc_file shift $shift_sdc_file]
+set_mode func
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+remove_unnamed_hold_buffers
+detailed_placement
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+set_mode func
+report_stage
+report_timing_summary
+stage_save
