@@ -146,3 +146,5 @@ endef
 
 -include flow/dpd_lane_rev2/stages.mk
 -include flow/dpd_top_rev2/stages.mk
+
+-include rev2/gates.mk
