@@ -53,3 +53,6 @@ formal-lane-scripts:
 	$(call proofs_run,lane,$(PROOF_CASES_LANE),--expect-fail,failed as expected)
 formal-top-scripts:
 	$(call proofs_run,top,$(PROOF_CASES_TOP),--expect-fail,failed as expected)
+
+# proofs on the RTL of revision 2.0
+include formal/rev2.mk

@@ -178,10 +178,16 @@ module lane_miter
   // The induction needs every register of both copies to agree as well.
   // Each proof leaves out those that its mutation may change and states
   // what they obey instead.
+`ifdef CLOCK_GATES
+  // revision 2.0: load flag of the blend weights' clock gate
+`define WEIGHT_LOAD(lane) , lane.weight_change_q
+`else
+`define WEIGHT_LOAD(lane)
+`endif
 `define BOUNDARY(lane) {lane.reset_n_q, lane.sysref_q, lane.fch_valid_q, lane.fch_entry_q, \
     lane.fch_data_q, lane.kctl_load_q, lane.kctl_beam_q, lane.kctl_step_q, lane.kctl_enable_q, \
     lane.kctl_rearm_q, lane.in_valid_q, lane.in_tag_q, lane.in_beam_q, lane.in_sample_q, \
-    lane.live_delay_q, lane.valid_delay_q, lane.keep_delay_q}
+    lane.live_delay_q, lane.valid_delay_q, lane.keep_delay_q `WEIGHT_LOAD(lane)}
 `define KERNEL(lane) {lane.u_kernel_switch.live_q, lane.u_kernel_switch.half_valid_q, \
     lane.u_kernel_switch.ready_q, lane.u_kernel_switch.fetching_q, \
     lane.u_kernel_switch.final_write_q, lane.u_kernel_switch.spoiled_q, \

@@ -6,7 +6,8 @@
 # PROOF is a .sby file of formal/lane without its extension, PATCH a mutation
 # of rtl/ and OUT the run folder, which is emptied first. Run it from the
 # repository root. A time-out, an undecided proof or an error fails both
-# ways; --expect-fail passes only on a failed assertion.
+# ways; --expect-fail passes only on a failed assertion. PROOF_SOURCE names
+# the copy whose rtl/ and tb/cells/ are read, the repository root if unset.
 set -euo pipefail
 
 expect=pass
@@ -15,13 +16,14 @@ if [[ ${1:-} == --expect-fail ]]; then
   shift
 fi
 if [[ $# -ne 3 ]]; then
-  sed -n 5,9p "$0" | sed 's/^# //' >&2
+  sed -n 5,11p "$0" | sed 's/^# //' >&2
   exit 2
 fi
 proof=$1
 patch_file=$2
 out=$3
 timeout_s=${PROOF_TIMEOUT_S:-150}
+source=${PROOF_SOURCE:-.}
 here=formal/lane
 
 # lane RTL without the package, which both copies share
@@ -35,15 +37,19 @@ done
 
 rm -rf "$out"
 mkdir -p "$out/tree/rtl"
-cp rtl/dpd_pkg.sv tb/cells/asap7_cells.sv "$here"/*.sv "$here"/*.f "$here/$proof.sby" "$out/"
+cp "$source/rtl/dpd_pkg.sv" "$source/tb/cells/asap7_cells.sv" "$here"/*.sv "$here"/*.f "$here/$proof.sby" "$out/"
 for module in "${modules[@]}"; do
-  cp "rtl/$module.sv" "$out/"
-  cp "rtl/$module.sv" "$out/tree/rtl/"
+  cp "$source/rtl/$module.sv" "$out/"
+  cp "$source/rtl/$module.sv" "$out/tree/rtl/"
 done
 
 # The patch must apply exactly, so a stale patch stops the run.
 patch --batch --fuzz=0 --quiet -d "$out/tree" -p1 < "$patch_file"
-if diff -rq rtl "$out/tree/rtl" > /dev/null 2>&1; then
+changed=0
+for module in "${modules[@]}"; do
+  cmp -s "$source/rtl/$module.sv" "$out/tree/rtl/$module.sv" || changed=1
+done
+if (( changed == 0 )); then
   echo "prove: $patch_file changes nothing" >&2
   exit 2
 fi

@@ -42,7 +42,18 @@ module dwell_miter (
   ports_t released_ports;
   ports_t mutant_ports;
 
+`ifdef CLOCK_GATES
+  // Revision 2.0 gates clocks, with scan_mode as their test enable. The
+  // functional mode holds scan_mode at 0 (interface, section 2).
+  logic scan_mode;
+
+  assign scan_mode = 1'b0;
+`endif
+
   dpd_dwell_seq released (
+`ifdef CLOCK_GATES
+    .scan_mode           (scan_mode),
+`endif
     .clk                 (clk),
     .reset               (reset),
     .lane_enable         (lane_enable),
@@ -77,6 +88,9 @@ module dwell_miter (
   );
 
   dpd_dwell_seq_mutant mutant (
+`ifdef CLOCK_GATES
+    .scan_mode           (scan_mode),
+`endif
     .clk                 (clk),
     .reset               (reset),
     .lane_enable         (lane_enable),

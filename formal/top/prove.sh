@@ -10,7 +10,8 @@
 # side by side in OUT, the copy's module renamed with the suffix _mutant.
 # The exit status is 0 when the proof ends DONE (PASS), or with
 # --expect-fail when it ends DONE (FAIL) on a failed assertion. A time-out,
-# an undecided proof or an error fails in both cases.
+# an undecided proof or an error fails in both cases. PROOF_SOURCE names the
+# copy whose rtl/ and tb/cells/ are read, the repository root if unset.
 set -euo pipefail
 
 expect=pass
@@ -26,6 +27,7 @@ proof=$1
 patch_file=$2
 out=$3
 timeout_s=${PROOF_TIMEOUT_S:-150}
+source=${PROOF_SOURCE:-.}
 here=formal/top
 
 for file in "$here/$proof.sby" "$patch_file"; do
@@ -39,15 +41,20 @@ if [[ $(printf '%s\n' "$target" | grep -c .) -ne 1 ]]; then
   exit 2
 fi
 module=$(basename "$target" .sv)
+released="$source/$target"
+[[ -f $released ]] || { echo "prove: $released not found" >&2; exit 2; }
 
+# the clock gate and its cell stay unrenamed, shared by both copies
 rm -rf "$out"
 mkdir -p "$out/tree/rtl"
-cp rtl/dpd_pkg.sv "$target" "$here"/*.sv "$here/$proof.sby" "$out/"
-cp "$target" "$out/tree/rtl/"
+cp "$source/rtl/dpd_pkg.sv" "$source/rtl/dpd_clock_gate.sv" "$source/tb/cells/asap7_cells.sv" \
+   "$here"/*.sv "$here/$proof.sby" "$out/"
+cp "$released" "$out/"
+cp "$released" "$out/tree/rtl/"
 
 # A patch that no longer applies exactly stops the run.
 patch --batch --fuzz=0 --quiet -d "$out/tree" -p1 < "$patch_file"
-if cmp -s "$target" "$out/tree/$target"; then
+if cmp -s "$released" "$out/tree/$target"; then
   echo "prove: $patch_file changes nothing" >&2
   exit 2
 fi

@@ -7,6 +7,9 @@
 // real macro would return the same word to both.
 module dpd_schedule_ram (
   input  logic        clk,
+`ifdef CLOCK_GATES
+  input  logic        scan_mode,
+`endif
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,

@@ -28,7 +28,18 @@ module streamer_miter
   logic [5:0]            fetch_entry_mutant;
   logic [FETCH_BITS-1:0] fetch_data_mutant;
 
+`ifdef CLOCK_GATES
+  // Revision 2.0 gates clocks, with scan_mode as their test enable. The
+  // functional mode holds scan_mode at 0 (interface, section 2).
+  logic scan_mode;
+
+  assign scan_mode = 1'b0;
+`endif
+
   dpd_fetch_streamer #(.LANE(LANE)) released (
+`ifdef CLOCK_GATES
+    .scan_mode     (scan_mode),
+`endif
     .clk           (clk),
     .reset         (reset),
     .request       (request),
@@ -44,6 +55,9 @@ module streamer_miter
   );
 
   dpd_fetch_streamer_mutant #(.LANE(LANE)) mutant (
+`ifdef CLOCK_GATES
+    .scan_mode     (scan_mode),
+`endif
     .clk           (clk),
     .reset         (reset),
     .request       (request),
