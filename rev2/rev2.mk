@@ -147,4 +147,25 @@ endef
 -include flow/dpd_lane_rev2/stages.mk
 -include flow/dpd_top_rev2/stages.mk
 
+# ============================================================================
+# Lane pins
+# ============================================================================
+# The lane of revision 2.0 keeps the outline and pins of release 1.0's, so
+# that the top's floorplan stays. A pin moved by one track must fail.
+.PHONY: rev2-pins rev2-pins-scripts
+rev2-pins: $(BUILD)/dpd_lane/dpd_lane.lef $(REV2_LAYOUT_dpd_lane)/dpd_lane.lef
+	@python3 scripts/lef_pins.py $^
+
+rev2-pins-scripts: $(BUILD)/dpd_lane/dpd_lane.lef
+	@mkdir -p $(REV2_DIR)/pins
+	@awk '/PIN fch_data\[0\]/ { moved = 1 } moved && /^ *RECT / { $$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048); moved = 0 } { print }' \
+	  $< > $(REV2_DIR)/pins/moved_pin.lef
+	@if python3 scripts/lef_pins.py $< $(REV2_DIR)/pins/moved_pin.lef > $(REV2_DIR)/pins/moved_pin.log; then \
+	  echo "rev2-pins-scripts: lef_pins.py passed a moved pin"; exit 1; fi
+	@grep -q 'FAIL: pin fch_data\[0\] moved' $(REV2_DIR)/pins/moved_pin.log
+	@head -c 2000 $< > $(REV2_DIR)/pins/cut.lef
+	@if python3 scripts/lef_pins.py $< $(REV2_DIR)/pins/cut.lef > $(REV2_DIR)/pins/cut.log; then \
+	  echo "rev2-pins-scripts: lef_pins.py passed an abstract that lacks pins"; exit 1; fi
+	@echo "rev2-pins-scripts: lef_pins.py failed on a moved pin and on a cut abstract"
+
 -include rev2/gates.mk
