@@ -168,4 +168,41 @@ rev2-pins-scripts: $(BUILD)/dpd_lane/dpd_lane.lef
 	  echo "rev2-pins-scripts: lef_pins.py passed an abstract that lacks pins"; exit 1; fi
 	@echo "rev2-pins-scripts: lef_pins.py failed on a moved pin and on a cut abstract"
 
+# ============================================================================
+# Own checks of the layouts
+# ============================================================================
+# The checks of release 1.0, each in a make call of its own with the files
+# of revision 2.0 and a report folder of their own. Nothing is built here,
+# so a missing file fails the check that reads it.
+.PHONY: check-rev2
+CHECK_REV2_DIR     ?= $(BUILD)/checks/rev2
+CHECK_REV2_TARGETS := check-flat check-lane-clocks check-top-clocks check-hold check-scan-shift \
+                      check-cells-top check-floorplan-top
+CHECK_REV2_INPUTS   = CHECKS_DIR=$(CHECK_REV2_DIR) CHECK_LAYOUTS= \
+                      $(foreach level,dpd_lane dpd_top,CHECK_NETLIST_$(level)=$(REV2_LAYOUT_$(level))/final.v \
+                        CHECK_SPEF_$(level)=$(REV2_LAYOUT_$(level))/final.spef \
+                        CHECK_CHAINS_$(level)=$(REV2_LAYOUT_$(level))/reports/scan_chains.txt \
+                        CHECK_DATABASE_$(level)=$(REV2_LAYOUT_$(level))/final.odb \
+                        CHECK_DEF_$(level)=$(REV2_LAYOUT_$(level))/final.def) \
+                      CHECK_LANE_VIEWS=$(REV2_LAYOUT_dpd_lane) LAYOUT_LANE=$(REV2_LAYOUT_dpd_lane)
+
+check-rev2:
+	@failed=0; start=$$(date +%s); \
+	for target in $(CHECK_REV2_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target $(CHECK_REV2_INPUTS); then \
+	    echo "check-rev2: $$target passed"; \
+	  else \
+	    echo "check-rev2: $$target FAILED"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	mkdir -p $(CHECK_REV2_DIR)/cells; \
+	if python3 scripts/cell_report.py $(REV2_LAYOUT_dpd_lane)/final.v --top dpd_lane --limits signoff/dpd_lane.limits.toml \
+	     --macros $(MACROS_dpd_lane) --slvt-max-pct $(SLVT_MAX_PCT) | tee $(CHECK_REV2_DIR)/cells/dpd_lane.txt; then \
+	  echo "check-rev2: lane cells passed"; \
+	else \
+	  echo "check-rev2: lane cells FAILED"; failed=$$((failed + 1)); \
+	fi; \
+	echo "check-rev2: $$failed checks failed after $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
+
 -include rev2/gates.mk

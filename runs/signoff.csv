@@ -12,6 +12,20 @@ dpd_lane,setup_slack_ns,0.002562
 dpd_lane,synth_cells,21853
 dpd_lane,timed_endpoints,13184
 dpd_lane,wire_length_um,101417
+dpd_lane_rev2,bench_lane_gsps,1.41004
+dpd_lane_rev2,cell_area_um2,3425.22
+dpd_lane_rev2,core_area_um2,6481.33
+dpd_lane_rev2,die_area_um2,6732.46
+dpd_lane_rev2,excepted_endpoints,0
+dpd_lane_rev2,exceptions,6
+dpd_lane_rev2,hold_slack_ns,0.000355
+dpd_lane_rev2,period_ns,0.7092
+dpd_lane_rev2,power_mw,47.8543
+dpd_lane_rev2,setup_slack_ns,0.003493
+dpd_lane_rev2,standard_cell_power_mw,20.3561
+dpd_lane_rev2,synth_cells,21961
+dpd_lane_rev2,timed_endpoints,13196
+dpd_lane_rev2,wire_length_um,100027
 dpd_top,bench_lane_gsps,1.41004
 dpd_top,bench_link_latency_cycles,15
 dpd_top,cell_area_um2,7060.22

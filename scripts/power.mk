@@ -4,7 +4,7 @@
 
 .PHONY: power-runs power-breakdown power-scripts
 
-POWER_LEVELS   := dpd_lane dpd_top dpd_top_eco1
+POWER_LEVELS   := dpd_lane dpd_top dpd_top_eco1 dpd_lane_rev2 dpd_top_rev2
 POWER_RUNS     ?= $(BUILD)/power-runs
 POWER_DIR      := $(BUILD)/power
 POWER_THREADS  := 4
@@ -12,11 +12,14 @@ POWER_KIT_LEFS  = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/*.lef)
 POWER_MODELS   := tb/cells/asap7_cells.sv tb/models/fakeregfile_64x64.sv \
                   tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 
-# Top levels read the lane's own run and its abstract
-power_lane_args = $(if $(filter dpd_lane,$(1)),,--lane-run $(POWER_RUNS)/dpd_lane)
-power_lefs      = $(POWER_KIT_LEFS) $(if $(filter dpd_lane,$(1)),,$(BUILD)/dpd_lane/dpd_lane.lef)
-power_limits    = signoff/$(if $(filter dpd_lane,$(1)),dpd_lane,dpd_top).limits.toml
-power_rtl       = $(if $(filter dpd_top_eco1,$(1)),$(shell python3 scripts/design_list.py $(ECO_DESIGN) files),$(RTL_$(1)))
+# Top levels read their lane's own run and its abstract
+power_lane      = $(if $(filter %_rev2,$(1)),dpd_lane_rev2,dpd_lane)
+power_lane_args = $(if $(filter dpd_lane%,$(1)),,--lane-run $(POWER_RUNS)/$(call power_lane,$(1)))
+power_lane_lef  = $(if $(filter %_rev2,$(1)),$(REV2_LAYOUT_dpd_lane),$(BUILD)/dpd_lane)/dpd_lane.lef
+power_lefs      = $(POWER_KIT_LEFS) $(if $(filter dpd_lane%,$(1)),,$(call power_lane_lef,$(1)))
+power_limits    = signoff/$(if $(filter dpd_lane%,$(1)),dpd_lane,dpd_top).limits.toml
+power_design    = $(if $(filter dpd_top_eco1,$(1)),$(ECO_DESIGN),$(if $(filter %_rev2,$(1)),$(REV2_DESIGN_$(1:_rev2=))))
+power_rtl       = $(if $(call power_design,$(1)),$(shell python3 scripts/design_list.py $(call power_design,$(1)) files),$(RTL_$(1)))
 
 # ============================================================================
 # Power check alone, on layouts that make signoff built
@@ -40,9 +43,10 @@ $(POWER_DIR)/%/clock_pins.tsv: $(POWER_RUNS)/%/report.json scripts/power_clock_p
 	  || { tail -5 $(@D)/clock_pins.log; echo "power: clock pins of $* failed"; exit 1; }
 
 $(POWER_DIR)/dpd_top_eco1/enables.json: $(ECO_DESIGN)
+$(POWER_DIR)/dpd_lane_rev2/enables.json $(POWER_DIR)/dpd_top_rev2/enables.json: $(REV2_DESIGN_dpd_top)
 $(POWER_DIR)/%/enables.json: scripts/power_enables.tcl
 	@mkdir -p $(@D)
-	@POWER_TOP=$(if $(filter dpd_lane,$*),dpd_lane,dpd_top) POWER_RTL="$(call power_rtl,$*)" \
+	@POWER_TOP=$(if $(filter dpd_lane%,$*),dpd_lane,dpd_top) POWER_RTL="$(call power_rtl,$*)" \
 	  POWER_MODELS="$(POWER_MODELS)" POWER_JSON=$@ yosys -q -c scripts/power_enables.tcl > $(@D)/enables.log 2>&1 \
 	  || { tail -5 $(@D)/enables.log; echo "power: enables of $* failed"; exit 1; }
 

@@ -49,7 +49,8 @@ TOP_UNITS = FLOW_UNITS + [
 ANONYMOUS = re.compile(r"^(_\d+_|(rebuffer|input|output|load_slew|max_length|wire|split)\d+"
                        r"|(eco\d+_)?hold_\w+?_\d+|eco\d+_\w+)$")
 
-LEVELS = {"dpd_lane": LANE_UNITS, "dpd_top": TOP_UNITS, "dpd_top_eco1": TOP_UNITS}
+LEVELS = {"dpd_lane": LANE_UNITS, "dpd_top": TOP_UNITS, "dpd_top_eco1": TOP_UNITS,
+          "dpd_lane_rev2": LANE_UNITS, "dpd_top_rev2": TOP_UNITS}
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 MACRO = re.compile(r"^(fakeram|fakeregfile)")
 SEQUENTIAL = re.compile(r"^(S?DF|DH|DL|ICG)")
@@ -271,7 +272,7 @@ def main():
     with open(need(args.limits), "rb") as stream:
         fixed_mw = tomllib.load(stream).get("power", {}).get("macro_mw", {})
     lane_w = 0.0
-    if args.level != "dpd_lane":
+    if not args.level.startswith("dpd_lane"):
         if not args.lane_run:
             fail("a top level needs --lane-run")
         lane_w = read_report(args.lane_run)["power_mw"]["value"] / 1e3
