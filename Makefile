@@ -201,10 +201,11 @@ check-scripts: FORCE
 # ============================================================================
 # Every level is rebuilt to GDS, lane first, each in a make call of its own
 # so that the top's synthesis finds the lane's views; functional ECO 1
-# follows on the released top. The levels and the ECO are then judged one
-# run at a time.
-SIGNOFF_CONFIGS := $(LEVELS) dpd_top_eco1
+# follows on the released top, and revision 2.0 after both. The levels, the
+# ECO and revision 2.0 are then judged one run at a time.
+SIGNOFF_CONFIGS := $(LEVELS) dpd_top_eco1 dpd_lane_rev2 dpd_top_rev2
 FLOW_SIGNOFF_TARGETS_eco1 ?=
+FLOW_SIGNOFF_TARGETS_rev2 ?=
 
 signoff:
 	@for level in $(LEVELS); do \
@@ -215,6 +216,8 @@ signoff:
 	done
 	@test -n "$(FLOW_SIGNOFF_TARGETS_eco1)" || { echo "signoff: the flow defines no layout targets for ECO 1"; exit 1; }
 	@$(MAKE) $(ECO1_SYNTH_DIR)/synth.v $(FLOW_SIGNOFF_TARGETS_eco1)
+	@test -n "$(FLOW_SIGNOFF_TARGETS_rev2)" || { echo "signoff: the flow defines no layout targets for revision 2.0"; exit 1; }
+	@$(MAKE) $(FLOW_SIGNOFF_TARGETS_rev2)
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-$$config.log || true; \
@@ -222,6 +225,7 @@ signoff:
 	done; \
 	$(MAKE) check || failed=1; \
 	$(MAKE) check-eco || failed=1; \
+	$(MAKE) check-rev2 || failed=1; \
 	exit $$failed
 
 # Unit tests of the bit-exact reference model
@@ -241,14 +245,19 @@ CI_STEPS       := model $(addprefix bench-,$(LEVELS)) synth lane-final layout-to
                   $(addprefix early-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(CHECK_TARGETS) ci-floorplan \
                   eco-src eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts \
                   eco-overlap-scripts eco-bench eco-layout power-scripts \
-                  formal-lane formal-lane-scripts formal-top formal-top-scripts
+                  formal-lane formal-lane-scripts formal-top formal-top-scripts \
+                  rev2-src $(addprefix rev2-bench-,$(LEVELS)) rev2-gates rev2-gates-scripts rev2-gates-mutants \
+                  rev2-overlaps rev2-overlaps-scripts formal-lane-rev2 formal-lane-rev2-scripts \
+                  formal-top-rev2 formal-top-rev2-scripts lane-final-rev2 rev2-pins rev2-pins-scripts \
+                  layout-top-rev2
 
 # The layout steps run one after another, and eco-src makes the patched
 # copy of the ECO. Every other step takes the files that they build as they
 # are (make -o), so that no two makes walk the same content stamps at once.
-CI_BUILD_STEPS := synth lane-final layout-top ci-flow eco-layout eco-src
+CI_BUILD_STEPS := synth lane-final layout-top ci-flow eco-layout eco-src rev2-src lane-final-rev2 layout-top-rev2
 CI_BUILT       := $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)/synth.v $(BUILD)/$(level)/place.odb \
-                    $(BUILD)/$(level)/final.odb) $(BUILD)/dpd_lane/final.gds $(LANE_VIEWS) $(ECO_DESIGN)
+                    $(BUILD)/$(level)/final.odb) $(BUILD)/dpd_lane/final.gds $(LANE_VIEWS) $(ECO_DESIGN) \
+                    $(REV2_DESIGN_dpd_lane) $(REV2_DESIGN_dpd_top) $(REV2_LAYOUT_dpd_lane)/final.gds $(REV2_LANE_VIEWS)
 
 # Checks of the lane's layout alone, and checks of test cases alone
 CI_LANE_CHECKS := $(filter check-lane-clocks check-lane-clocks-scripts check-scan-shift-scripts check-hold-scripts,$(CHECK_TARGETS))
@@ -277,6 +286,18 @@ ci-step-eco-layout: ci-step-ci-flow
 $(addprefix ci-step-,eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts \
                   eco-overlap-scripts eco-bench): ci-step-eco-src
 
+# Revision 2.0 builds its copy once; its lane waits for the release lane's
+# abstract, whose pins it takes, and its top for its lane. Both take the
+# release lane and the copy as they are.
+$(addprefix ci-step-,$(addprefix rev2-bench-,$(LEVELS)) rev2-gates rev2-gates-scripts rev2-gates-mutants \
+                  rev2-overlaps rev2-overlaps-scripts formal-lane-rev2 formal-lane-rev2-scripts \
+                  formal-top-rev2 formal-top-rev2-scripts): ci-step-rev2-src
+ci-step-lane-final-rev2: ci-step-rev2-src ci-step-lane-final
+ci-step-layout-top-rev2: ci-step-lane-final-rev2
+$(addprefix ci-step-,rev2-pins rev2-pins-scripts): ci-step-lane-final-rev2
+CI_SETTINGS_lane-final-rev2  := -o $(REV2_DESIGN_dpd_top) -o $(BUILD)/dpd_lane/dpd_lane.lef
+CI_SETTINGS_layout-top-rev2  := -o $(REV2_DESIGN_dpd_top) -o $(BUILD)/dpd_lane/dpd_lane.lef
+
 # The lane's and the top's clock checks write the same lane clock report.
 # The top's bad inputs write theirs in a folder of their own, so that they
 # can run beside the top's check.
@@ -304,7 +325,8 @@ ci-step-%: FORCE
 	echo "ci: $* $$result after $$((end - start)) s, $$((start - origin)) s to $$((end - origin)) s into the run"
 
 # The long chains are named first, so that make starts them first.
-CI_FIRST       := ci-flow check-top-clocks-scripts bench-dpd_top eco-bench early-dpd_top check-flat check-top-clocks
+CI_FIRST       := ci-flow check-top-clocks-scripts bench-dpd_top eco-bench rev2-bench-dpd_top layout-top-rev2 \
+                  early-dpd_top check-flat check-top-clocks
 ci-steps: $(addprefix ci-step-,$(filter $(CI_STEPS),$(CI_FIRST)) $(CI_STEPS))
 
 # Every step runs, side by side where its inputs allow, and the run fails

@@ -37,8 +37,8 @@ set port_net   [[iterm_named $dsp_mux A1] getNet]
 set mux_input  [detach_clock_pins [list [iterm_named $dsp_mux A1]]]
 
 # Each RAM's gate stands at the RAM's clock pin, or as near as the rows
-# allow, drives it as strongly as the tree's buffers do, and joins the tree
-# there in place of the RAM.
+# allow, and drives it as strongly as the tree's buffers do. The tree takes
+# the gate as a sink and balances the time behind it.
 set ram_gates     {}
 set gated_nets    {}
 foreach inst [$block getInsts] {
@@ -68,15 +68,72 @@ if {[llength $ram_gates] != $ram_gate_count} {
   error "[llength $ram_gates] RAM clock gates found, not $ram_gate_count"
 }
 detailed_placement
-set ram_clocks [detach_clock_pins $ram_gates]
 
-# The gated register clocks are trees of their own below their gates.
+puts "gates: [llength $ram_gates] at RAM clock pins, [llength $gated_nets] on register groups"
+
+# A register gate whose registers lie apart is copied, one copy with the
+# gate's enable and test pin for each cluster of them, and each copy stands
+# at its cluster. A copy then takes the place of a leaf buffer, so that the
+# tree balances the gated registers against the free ones.
+proc split_cluster {sinks max_count max_span} {
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_count && max($width, $height) <= $max_span} {
+    return [list $sinks]
+  }
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+                 [split_cluster [lrange $sorted $half end] $max_count $max_span]]
+}
+
+set copies 0
+foreach net_name $gated_nets {
+  set net  [$block findNet $net_name]
+  set gate [[net_driver $net] getInst]
+  replace_cell [get_cells [$gate getName]] $register_gate_cell
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_location $iterm] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set clusters [split_cluster $sinks $register_gate_fanout [dbu $register_gate_span]]
+  set index 0
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      set copy_net [odb::dbNet_create $block "[$gate getName]_copy${index}_net"]
+      $copy_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [iterm_named $copy $pin] connect [[iterm_named $gate $pin] getNet]
+      }
+      [iterm_named $copy GCLK] connect $copy_net
+      foreach sink $cluster {
+        [lindex $sink 2] connect $copy_net
+      }
+      incr copies
+    }
+    set xs [lmap sink $cluster { lindex $sink 0 }]
+    set ys [lmap sink $cluster { lindex $sink 1 }]
+    $copy setLocation [expr {round([mean_of $xs])}] [expr {round([mean_of $ys])}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "gates: $copies copies of register gates for their clusters"
+detailed_placement
+
 set tree_nets [list [$port_net getName]]
 foreach mux_name $clock_muxes {
   lappend tree_nets [[output_net_of $mux_name Y] getName]
 }
-lappend tree_nets {*}$gated_nets
-puts "gates: [llength $ram_gates] at RAM clock pins, [llength $gated_nets] on register groups"
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones
 
 # The root mux hangs on a twin of the lane tap nearest to it, so that the
@@ -97,7 +154,6 @@ $twin setLocation $mux_x $mux_y
 $twin setPlacementStatus PLACED
 
 set register_root [output_net_of $dsp_clock_mux Y]
-hang_on_leaves $ram_clocks $register_root ram_clock $ram_clock_reach
 detailed_placement
 report_cts -out_file $build_dir/reports/clock.cts
 

@@ -13,3 +13,18 @@ source [file join [file dirname [info script]] .. dpd_top setup.tcl]
 set ram_gate_patterns  {u_store.u_bank*.u_bank_clock_gate.u_cell u_seq*.u_schedule.u_schedule_clock_gate.u_cell}
 set ram_gate_count     24
 set ram_gate_cell      ICGx5_ASAP7_75t_SL
+
+# A register gate is copied for each cluster of its registers that is
+# more than this many or wider than this (um).
+set register_gate_cell   ICGx5_ASAP7_75t_SL
+set register_gate_fanout 40
+set register_gate_span   40
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# A scan enable load further than this (x and y summed, um) from its leaf
+# buffer moves to a nearer leaf. At release 1.0's 100 um, one leaf net of
+# revision 2.0 spanned 103 um and its far loads broke the slew limit.
+set scan_enable_reach  60

@@ -49,3 +49,17 @@ $(REV2_TOP)/dpd_top_%.lib: $(REV2_TOP)/final.odb flow/dpd_top/views.tcl constrai
 .PHONY: layout-top-rev2 top-final-rev2
 layout-top-rev2: $(REV2_TOP)/place.odb
 top-final-rev2: $(REV2_TOP)/final.gds $(BUILD)/pictures/dpd_top_rev2.final.png
+
+# ============================================================================
+# Hooks of the top Makefile and hand-off
+# ============================================================================
+
+FLOW_SIGNOFF_TARGETS_rev2 := lane-final-rev2 $(REV2_TOP)/final.gds
+
+# make handoff builds revision 2.0's views beside those of 1.0 and 1.1.
+.PHONY: handoff-rev2
+handoff: handoff-rev2
+handoff-rev2: lane-final-rev2 $(REV2_TOP)/final.gds $(REV2_TOP_VIEWS)
+	@$(MAKE) --no-print-directory check-rev2 CHECK_REV2_TARGETS=check-hold
+	@echo "handoff: GDS, LEF, Liberty, netlist and SPEF of revision 2.0 in $(REV2_LANE) and $(REV2_TOP)"
+	@echo "handoff: hold-fix buffers of revision 2.0 by cause in $(CHECK_REV2_DIR)/hold"
