@@ -11,8 +11,9 @@ Dombra-DPD design review
 
 The plan was read against the requirements by passes that each looked for
 one kind of failure and worked concrete cases through it. A second reading
-of the plan gave cases D1 to D6, and the plan of functional ECO 1
-(revision 1.1) gave cases E1 to E5. Each finding that held is listed in
+of the plan gave cases D1 to D6, the plan of functional ECO 1
+(revision 1.1) gave cases E1 to E5, and the plan of revision 2.0 (power
+recovery by clock gating) gave cases P1 to P5. Each finding that held is listed in
 the following table with its fix and the test or run that covers it. The
 run names are those of the top testbench (``dpd_top_tb``) and the lane
 testbench (``dpd_lane_tb``).
@@ -179,3 +180,48 @@ testbench (``dpd_lane_tb``).
      - The route stage removes the wires of each net that the router names,
        routes them again and records them, for at most three rounds.
      - route stage of the ECO; sign-off's ``nets_rerouted`` figure
+   * - P1
+     - A gated register with a synchronous reset never takes it when its
+       gate stays closed through the reset, so a counter keeps its old
+       count and a register that feeds its own gate's enable stays unknown.
+     - high
+     - Every gate whose sinks hold a reset register, or whose enable
+       depends on its sinks, also opens while its domain's synchronized
+       reset is asserted (the top's two counter gates, the lane's blend
+       weight and pair gates).
+     - reset runs and random start of both benches on revision 2.0; the
+       four-state runs with the gate monitors (``rev2-gates``) and their
+       bad input, a gate without its reset term (``rev2-gates-scripts``)
+   * - P2
+     - Folding ECO 1 into the main sources would leave no way to rebuild
+       release 1.0 and revision 1.1.
+     - high
+     - Revision 2.0 is one RTL patch over the patched copy of revision 1.1
+       (``rev2-src``), with its own sign-off configurations, flow settings
+       and build folders; the release sources are unchanged.
+     - sign-off of ``dpd_lane``, ``dpd_top`` and ``dpd_top_eco1`` on the
+       rebuilt release folders, and of ``dpd_lane_rev2`` and
+       ``dpd_top_rev2`` (record R11)
+   * - P3
+     - An enable stuck at 1 changes only power, so the frozen benches
+       cannot catch it.
+     - medium
+     - An enable stuck at 0 must fail a bench run. One stuck at 1 that the
+       sign-off command does not replace or set aside is answered by the
+       gate monitor's check that no edge passes a gate in a cycle where
+       none of its sinks loads.
+     - mutant draws of seeds 1 to 3 at both revision 2.0 levels (record
+       R11, table of gate-enable mutants); ``rev2-gates-mutants``
+   * - P4
+     - The lane's standard-cell target of 20.65 mW lay below revision
+       1.1's own 20.66 mW.
+     - low
+     - The target is at most 21.0 mW, which leaves room for the gates.
+     - power goal of ``dpd_lane_rev2``
+   * - P5
+     - A lone clk_dsp reset with clk_tlm stopped could replay old reports.
+     - checked
+     - No change: the read side stays in reset until the clk_tlm side has
+       cleared its pointer.
+     - ``reset_tlm`` and ``reset_ring`` runs of the top bench on revision
+       2.0
