@@ -37,8 +37,8 @@ set port_net   [[iterm_named $dsp_mux A1] getNet]
 set mux_input  [detach_clock_pins [list [iterm_named $dsp_mux A1]]]
 
 # Each RAM's gate stands at the RAM's clock pin, or as near as the rows
-# allow, and drives it as strongly as the tree's buffers do. The tree takes
-# the gate as a sink and balances the time behind it.
+# allow, and drives it as strongly as the tree's buffers do. It joins the
+# tree once the tree is built.
 set ram_gates     {}
 set gated_nets    {}
 foreach inst [$block getInsts] {
@@ -68,6 +68,7 @@ if {[llength $ram_gates] != $ram_gate_count} {
   error "[llength $ram_gates] RAM clock gates found, not $ram_gate_count"
 }
 detailed_placement
+detach_clock_pins $ram_gates
 
 puts "gates: [llength $ram_gates] at RAM clock pins, [llength $gated_nets] on register groups"
 
@@ -91,6 +92,7 @@ proc split_cluster {sinks max_count max_span} {
 }
 
 set copies 0
+set copy_nets {}
 foreach net_name $gated_nets {
   set net  [$block findNet $net_name]
   set gate [[net_driver $net] getInst]
@@ -115,6 +117,7 @@ foreach net_name $gated_nets {
         [iterm_named $copy $pin] connect [[iterm_named $gate $pin] getNet]
       }
       [iterm_named $copy GCLK] connect $copy_net
+      lappend copy_nets [$copy_net getName]
       foreach sink $cluster {
         [lindex $sink 2] connect $copy_net
       }
@@ -157,6 +160,53 @@ set register_root [output_net_of $dsp_clock_mux Y]
 detailed_placement
 report_cts -out_file $build_dir/reports/clock.cts
 
+# A RAM's gate takes the output of the tree buffer near it whose arrival,
+# with the gate's own delay, comes closest to the mean register arrival,
+# so that the RAM is clocked with the registers around it. Distance counts
+# against a buffer, since its wire adds delay and load.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set slow_scene [lsearch -inline [mode_scenes func] *slow*]
+set target     [mean_of [dict values [register_arrivals clk_dsp $slow_scene]]]
+set taps  {}
+set queue [list $register_root]
+while {[llength $queue] > 0} {
+  set net   [lindex $queue end]
+  set queue [lrange $queue 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      with_output_to_variable text {report_arrival -scene $slow_scene -digits 1 [get_pins [$inst getName]/Y]}
+      if {[regexp {\^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+        lappend taps [list $inst [expr {($early + $late) / 2.0}]]
+      }
+      lappend queue [[iterm_named $inst Y] getNet]
+    }
+  }
+}
+foreach gate_clock $ram_gates {
+  lassign [[$gate_clock getInst] getLocation] x y
+  set best {}
+  set best_cost inf
+  foreach tap $taps {
+    lassign $tap inst arrival
+    lassign [$inst getLocation] tap_x tap_y
+    set distance [microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set cost [expr {abs($arrival + $ram_gate_delay - $target) + $distance * $ram_gate_wire}]
+    if {$distance <= $ram_gate_reach && $cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "no tree buffer within $ram_gate_reach um of [[$gate_clock getInst] getName]"
+  }
+  lassign $best inst arrival
+  $gate_clock connect [[iterm_named $inst Y] getNet]
+  puts [format "clock: %s on %s at %.1f ps, for registers at %.1f ps" \
+    [[$gate_clock getInst] getName] [$inst getName] $arrival $target]
+}
+
 # clk_scan reaches the root muxes and every lane's scan clock pin, and is
 # a clock in shift alone.
 set scan_clock_net [[$block findBTerm $scan_clock_port] getNet]
@@ -193,7 +243,7 @@ foreach net_name [clock_tree_nets [list $clock_port clk_tlm clk_ring $scan_clock
 
 # So are the trees behind the gates, since shift mode passes no edge
 # through a gate whose test pin is held high.
-set queue [lmap net_name $gated_nets { $block findNet $net_name }]
+set queue [lmap net_name [concat $gated_nets $copy_nets] { $block findNet $net_name }]
 foreach gate_pin $ram_gates {
   lappend queue [[iterm_named [$gate_pin getInst] GCLK] getNet]
 }

@@ -14,6 +14,14 @@ set ram_gate_patterns  {u_store.u_bank*.u_bank_clock_gate.u_cell u_seq*.u_schedu
 set ram_gate_count     24
 set ram_gate_cell      ICGx5_ASAP7_75t_SL
 
+# A RAM's gate hangs on the tree buffer within this reach (um) whose
+# arrival plus the gate's delay at SS (ps, measured at the RAM pins) is
+# nearest the registers' mean arrival, each um of distance counting as
+# the given ps.
+set ram_gate_reach     150
+set ram_gate_delay     42
+set ram_gate_wire      0.2
+
 # A register gate is copied for each cluster of its registers that is
 # more than this many or wider than this (um).
 set register_gate_cell   ICGx5_ASAP7_75t_SL
