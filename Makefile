@@ -248,7 +248,7 @@ CI_STEPS       := model $(addprefix bench-,$(LEVELS)) synth lane-final layout-to
                   formal-lane formal-lane-scripts formal-top formal-top-scripts \
                   rev2-src $(addprefix rev2-bench-,$(LEVELS)) rev2-gates rev2-gates-scripts rev2-gates-mutants \
                   rev2-overlaps rev2-overlaps-scripts formal-lane-rev2 formal-lane-rev2-scripts \
-                  formal-top-rev2 formal-top-rev2-scripts lane-final-rev2 rev2-pins rev2-pins-scripts \
+                  formal-top-rev2 formal-top-rev2-scripts lane-final-rev2 rev2-pins rev2-pins-scripts rev2-gate-duty-scripts \
                   layout-top-rev2
 
 # The layout steps run one after another, and eco-src makes the patched

@@ -205,4 +205,34 @@ check-rev2:
 	echo "check-rev2: $$failed checks failed after $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
+# ============================================================================
+# Gate duty
+# ============================================================================
+# The enable duty and the share of edges that each gate passes, from the
+# activity of each level's power check
+.PHONY: rev2-gate-duty rev2-gate-duty-scripts
+REV2_POWER_RUNS ?= $(BUILD)/signoff
+REV2_GATES_dpd_lane := 11
+REV2_GATES_dpd_top  := 83
+
+rev2-gate-duty:
+	@mkdir -p $(REV2_DIR)/duty
+	@for level in dpd_lane dpd_top; do \
+	  count=$$(test $$level = dpd_lane && echo $(REV2_GATES_dpd_lane) || echo $(REV2_GATES_dpd_top)); \
+	  python3 scripts/gate_duty.py $(REV2_POWER_RUNS)/$${level}_rev2/activity/activity.tcl --gates $$count \
+	    | tee $(REV2_DIR)/duty/$$level.txt; \
+	done
+
+# An unparsed line and a wrong count of gates must each fail.
+rev2-gate-duty-scripts:
+	@mkdir -p $(REV2_DIR)/duty
+	@if python3 scripts/gate_duty.py tests/cases/gate_duty_unparsed.tcl --gates 1 > $(REV2_DIR)/duty/unparsed.log; then \
+	  echo "rev2-gate-duty-scripts: gate_duty.py passed an unparsed line"; exit 1; fi
+	@grep -q 'FAIL: .* line 4 unparsed' $(REV2_DIR)/duty/unparsed.log
+	@head -3 tests/cases/gate_duty_unparsed.tcl > $(REV2_DIR)/duty/one_gate.tcl
+	@if python3 scripts/gate_duty.py $(REV2_DIR)/duty/one_gate.tcl --gates 2 > $(REV2_DIR)/duty/count.log; then \
+	  echo "rev2-gate-duty-scripts: gate_duty.py passed a missing gate"; exit 1; fi
+	@grep -q 'FAIL: 1 gates in .*, not 2' $(REV2_DIR)/duty/count.log
+	@echo "rev2-gate-duty-scripts: gate_duty.py failed on an unparsed line and on a missing gate"
+
 -include rev2/gates.mk
