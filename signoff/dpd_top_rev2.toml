@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # dpd_top_rev2.toml : sign-off of the top of revision 2.0
 # ----------------------------------------------------------------------------
-include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top.timing.toml"]
+include = ["signoff/dpd_top.limits.toml", "signoff/dpd_top_rev2.timing.toml"]
 name    = "dpd_top_rev2"
 design  = "build/rev2/dpd_top.json"
 
