@@ -266,3 +266,107 @@ listed in the following table beside those of release 1.0.
      - within 1 flop
      - 483 to 484
      - 484 to 485 flops
+
+10 Revision 2.0
+===============
+
+Revision 2.0 gates the clocks of the RAMs and of register groups at both
+levels (section 11 of the specification). Its function, register map and
+ID are those of revision 1.1. ``make handoff-rev2`` builds its views, and
+``make handoff`` builds them beside those of release 1.0 and revision
+1.1. Both levels are new layouts, so every view of revision 2.0 replaces
+the earlier ones. The outlines are those of release 1.0, and the pins of
+both the top and the lane have the shapes and places of release 1.0's
+abstracts (``rev2-pins`` compares the lane's, and the top's were compared
+in the same way). The views are listed in the following table.
+
+==================================================  ====================================================
+File                                                Content
+==================================================  ====================================================
+``build/dpd_top_rev2/final.gds``                    layout with the lane GDS of revision 2.0 merged, the
+                                                    kernel banks and schedule RAMs empty as before
+``build/dpd_top_rev2/final.def``, ``final.v``,      routed layout, netlist with ``dpd_lane`` instances,
+``final.spef``                                      parasitics for all three corners
+``build/dpd_top_rev2/dpd_top.lef``                  abstract of the top
+``build/dpd_top_rev2/dpd_top_CORNER.lib``           timing view per corner (slow, typical, fast)
+``build/dpd_lane_rev2/final.gds``, ``final.v``,     layout, netlist and parasitics of the lane
+``final.spef``
+``build/dpd_lane_rev2/dpd_lane.lef``,               abstract and timing views of the lane
+``dpd_lane_CORNER.lib``
+``build/checks/rev2/hold/``                         hold-fix buffers of both levels by cause
+==================================================  ====================================================
+
+The chip must hold ``scan_mode`` high for the whole of scan shift and
+capture, since every gate's test enable is ``scan_mode`` and only then do
+all gated clocks run. In functional mode ``scan_mode`` is low and the
+gates follow their enables. The clock pins of the kernel banks and of the
+schedule RAMs are driven by gates (ICGx5) beside the RAMs, which pass an
+edge only in a cycle whose ``ce_in`` is high, and each gain RAM's
+``wclk`` by a gate that passes an edge only with ``wen_in`` high, while
+``rclk`` runs free. Memories that replace the kit's RAM views must
+therefore hold their outputs and state without a clock edge while idle,
+as the views and models of the kit do. The gates add no port and no
+constraint. The SDC files are those of release 1.0, and the sign-off
+command times the gated registers in both modes.
+
+The figures of revision 2.0 come from sign-off runs 63 and 75 and the
+project's checks of the same build (``make check-rev2``, written to
+``build/checks/rev2``). They are listed in the following table beside
+those of revision 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Figure
+     - Limit
+     - Revision 1.1
+     - Revision 2.0
+   * - clk_dsp port to top registers, SS
+     - at most 380 ps
+     - 303.3 ps
+     - 330.9 ps
+   * - Top skew of clk_dsp, SS
+     - at most 60 ps
+     - 24.7 ps
+     - 39.3 ps; 54.1 ps with the RAM clock pins
+   * - Lane clock pins, SS
+     - at most 190 ps
+     - 106.6 to 112.0 ps
+     - mean 109.4 ps, spread 6.3 ps
+   * - Static drop VDD, top and sum
+     - 2%, 3%
+     - 1.68%, 2.36%
+     - 1.39%, 1.90%
+   * - Static drop VSS, top and sum
+     - 2%, 3%
+     - 1.42%, 2.07%
+     - 1.18%, 1.67%
+   * - Power of the lane (E)
+     - (goal 49.0 mW)
+     - 57.56 mW
+     - 47.85 mW
+   * - Power of the top, lanes included (E)
+     - (goal 500 mW)
+     - 643.85 mW
+     - 465.02 mW
+   * - Standard cells of the top
+     - (goal 26.0 mW)
+     - 33.04 mW
+     - 20.83 mW
+   * - Hold-fix buffers of the top
+     - below 7%
+     - 1.06%
+     - 1.39%
+   * - Top scan chains
+     - within 1 flop
+     - 484 to 485
+     - 484 to 485 flops
+
+
+The power figures are at TT in each level's own workload, the lanes at
+their own run's power, and every figure with a RAM in it is an estimate
+from typical views that charge a fixed energy per clock edge. In the
+chip's own workload the gates open in the share of cycles that the chip
+accesses each RAM and register group, which the duty table of record R11
+gives for the benches' workloads.

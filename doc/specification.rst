@@ -766,6 +766,8 @@ Revision  ID          Change                                          Layout
 1.0       0x44500001  first release                                   built by the flow from the RTL
 1.1       0x44500002  TLM_SATURATED at 0x0006 (functional ECO 1)      routed top of 1.0 with the change
                                                                       added by script (section 9)
+2.0       0x44500002  clock gates of RAMs and register groups         both levels built again by the flow
+                      (section 11)                                    on the floorplans of 1.0
 ========  ==========  ==============================================  ==================================
 
 9 Functional ECO 1
@@ -1043,3 +1045,201 @@ to the tap multipliers, whose operands change in every occupied slot. In
 the top's workload 95% of its registers change in under a tenth of the
 cycles and none is gated, so clock takes 20.76 mW of the top's 33.04 mW
 in standard cells.
+
+10.3 Revision 2.0
+-----------------
+
+The power of revision 2.0 (section 11) is listed in the following table
+beside that of revision 1.1, in mW, from the sign-off runs of both
+levels (runs 63 and 75 of record R11; release 1.0's lane and top from
+runs 59 and 60). The goals of revision 2.0 are at most 49.0 mW for the
+lane, 21.0 mW for its standard cells, 500 mW for the top with its lanes
+and 26.0 mW for the top's own standard cells.
+
+===================================  ==========  ==========  =============  =============
+Part                                 Lane 1.1    Lane 2.0    Top 1.1        Top 2.0
+===================================  ==========  ==========  =============  =============
+Total, lanes included at the top     57.56 E     47.85 E     643.85 E       465.02 E
+Lanes                                .           .           460.48 E       382.83 E
+RAM models                           36.91 E     27.50 E     150.35 E       61.36 E
+Standard cells                       20.66       20.36       33.04          20.83
+Clock tree cells                     2.39        2.25        8.32           3.90
+Clock gates                          0.003       0.052       .              0.435
+Register clock pins                  4.79        4.55        12.40          3.78
+RAM clock pins, in the RAM models    30.34 E     20.94 E     91.03 E        2.05 E
+===================================  ==========  ==========  =============  =============
+
+The lane saves the write clock of its gain RAMs, which now runs in the
+38% of cycles that write, and its standard cells change little, since the
+tap multipliers stay busy in every occupied slot. The top saves the clock
+of RAMs that its workload accesses in 0.3% to 3.2% of the cycles, and of
+register groups whose gates open in 0.4% to 8.6% of them, and its own
+tree shrinks because copies of the gates stand in for leaf buffers.
+Leakage is unchanged. The top's column of revision 1.1 lists release
+1.0's clock parts, which revision 1.1 changes by under 0.02 mW.
+
+11 Revision 2.0
+===============
+
+11.1 Clock gates
+----------------
+
+Revision 2.0 lowers power by clock gating and changes no function: every
+port behaves cycle for cycle as in revision 1.1, and the register map and
+the ID 0x44500002 stay. Its sources are revision 1.1's patched copy with
+one further RTL patch (``rev2/rtl.patch``), from which ``make rev2-src``
+builds them. Every gate is an instance of ``dpd_clock_gate``, the kit's
+integrated clock gate, whose test enable is ``scan_mode``, so every gated
+clock runs in scan shift as in release 1.0. Each enable is a register
+output or a few gates after one. A gate whose sinks hold a register with a
+reset value, or whose enable depends on its sinks, also opens while the
+synchronized reset of its domain is asserted, because those registers
+reset synchronously. Each gated register keeps its own load condition, so
+an enable that is high in more cycles changes only power.
+
+The gates of each lane are listed in the following table. All are clocked
+by clk_dsp, and the test enable of each is ``scan_mode``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 28 8
+
+   * - Gate
+     - Enable
+     - Sinks
+     - Count
+   * - ``g_tap[t].u_gain_ram.u_write_clock_gate``
+     - ``write_enable_q`` of the kernel switch, which also drives ``wen_in``
+     - write clock ``wclk`` of the tap's gain RAM
+     - 4
+   * - ``g_tap[t].u_blend.u_weight_clock_gate``
+     - ``weight_change_q``, or ``reset_n_q`` low
+     - blend weights ``weight_a_q``, ``weight_b_q``, ``use_a_q``, ``use_b_q`` (14 registers)
+     - 4
+   * - ``u_link_output.u_first_clock_gate``
+     - ``phase`` low
+     - first sample ``first_q`` (32)
+     - 1
+   * - ``u_link_output.u_pair_clock_gate``
+     - ``phase``, or ``reset_n`` low
+     - sample pair ``pair_q`` (64)
+     - 1
+   * - ``u_write_clock_gate`` (release 1.0)
+     - ``fch_valid_q``
+     - fetch write stage ``write_address_q``, ``write_gain_q`` (118)
+     - 1
+
+``weight_change_q`` is set when the last stage of the weight delay line
+takes a new weight or live half, so the blend weights load one cycle after
+that, as they did in every cycle before. The read clock ``rclk`` of each
+gain RAM stays free running, since the lane reads in every occupied slot.
+
+The gates of the top are listed in the following table. All are clocked by
+clk_dsp except the telemetry FIFO's, and the test enable of each is
+``scan_mode``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 28 8
+
+   * - Gate
+     - Enable
+     - Sinks
+     - Count
+   * - ``u_store.u_bank<b>.u_bank_clock_gate``
+     - ``bank_enable_q[b]``, which drives ``ce_in``
+     - ``clk`` of kernel bank b
+     - 16
+   * - ``u_seq<n>.u_schedule.u_schedule_clock_gate``
+     - ``ram_enable_q``, which drives ``ce_in``
+     - ``clk`` of the sequencer's schedule RAM
+     - 8
+   * - ``u_store.g_bank_output[b].u_bank_output_clock_gate``
+     - ``bank_read_q[b]``
+     - bank output register ``bank_data_q`` (112)
+     - 16
+   * - ``u_streamer<n>.u_fetch_clock_gate``
+     - ``tag_valid_d3``
+     - ``fetch_entry_q``, ``fetch_data_q`` (118)
+     - 8
+   * - ``u_fetch_reg<n>.u_fetch_clock_gate``
+     - ``in_valid``
+     - fetch register at the lane's end (118)
+     - 8
+   * - ``u_seq<n>.u_data_clock_gate``
+     - ``schedule_request``, ``read_stream_q`` or ``read_ring_q``
+     - ring, entry and schedule read data (99)
+     - 8
+   * - ``u_tlm_fifo.g_storage[i].u_storage_clock_gate`` (clk_tlm)
+     - write of slot i: ``tlm_tvalid``, FIFO not full and write address i
+     - report storage ``report_q`` (43)
+     - 16
+   * - ``u_regs.u_report_count_clock_gate``
+     - synchronized clk_dsp reset, ``access_q`` or ``applied_q``
+     - ``tlm_count_q``, ``saturated_count_q`` (48)
+     - 1
+   * - ``u_regs.u_lane_count_clock_gate``
+     - synchronized clk_dsp reset, ``access_q``, or an accepted or refused tag of any lane
+     - accepted, refused and last-refused counters (280)
+     - 1
+   * - ``u_update.u_word_clock_gate``
+     - MERGE with the store's data valid
+     - ``word_q``, ``saturated_q`` (113)
+     - 1
+
+The kernel banks and the schedule RAMs hold their outputs while ``ce_in``
+is low, so a missing edge equals an idle cycle. The sequencers'
+``fetch_set_q`` and kernel control registers, the bank address registers
+and the streamers' tag delay line stay free running: their load
+conditions are deep decode logic, or they load in every cycle.
+
+11.2 Layout
+-----------
+
+Both levels are laid out again from synthesis on the floorplans of release
+1.0. The lane keeps its outline of 134.784 by 49.950 um, although the
+cells would size it 1.7 um wider at 64% utilization, and takes the shape
+of every pin from release 1.0's abstract, so the top places and routes to
+it as before (``make rev2-pins`` compares the two abstracts). The top
+keeps its L-shaped outline.
+
+The tree is built through the gates. In the lane, the tree builder takes
+each register gate as a sink and balances the time behind it, and each
+gain RAM's write gate stands at the RAM's ``wclk`` pin as an ICGx5 and
+hangs, with the RAM's ``rclk``, on a copy of the nearest leaf buffer. At
+the top, groups of over 100 registers lie up to 260 um apart, so that one
+gate with a tree behind it was 60 to 140 ps later than the free leaves.
+The flow therefore copies each register gate once for every cluster of at
+most 40 of its registers within 40 um, each copy with the gate's enable
+and test enable and standing at its cluster, so that each copy takes the
+place of a leaf buffer. Each RAM's gate is an ICGx5 beside the RAM's clock
+pin, and hangs on the tree buffer within 150 um whose arrival, with the
+gate's delay of about 42 ps at SS, comes closest to the mean arrival of
+the registers. Every gated net and every copy's net is fixed before
+repair, since shift mode sees no edge through a gate whose test pin is
+held high.
+
+11.3 Tests and proofs
+---------------------
+
+The benches of revision 1.1 are unchanged and pass on revision 2.0, at RTL
+and on the netlists of both levels. The four-state runs of ``make
+rev2-gates`` bind monitors into both levels, outside the sign-off bench.
+After each domain's reset they fail a run on an unknown enable or gated
+clock, on a reset register behind a gate that misses its reset, on a
+register behind a gate that differs from an ungated copy, and on an edge
+through a gate in a cycle where none of its sinks loads. The last check
+answers an enable stuck at 1, which changes no port. ``make
+rev2-gates-scripts`` sees the runs fail on a gate without its reset term,
+on an enable stuck at 1 and on one stuck at 0, and ``make
+rev2-gates-mutants`` on each gate-enable mutant of the sign-off draws that
+the command replaced, set aside or left alive. ECO 1's overlap monitor
+runs unchanged on revision 2.0 (``make rev2-overlaps``).
+
+The mutant draws of revision 2.0 left survivors that change no port in
+functional mode, and each is answered by a proof (``make
+formal-lane-rev2`` and ``formal-top-rev2``), as in section 5.5. One is new:
+the hold path of the lane's pair register, which its gate never uses while
+``scan_mode`` is low. The sign-off command proves from a start of zeros,
+so it takes a blend weight gate that loses its reset term as equivalent;
+only the four-state run catches that fault.

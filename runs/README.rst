@@ -10,7 +10,8 @@ Each run that decided something has a record in this folder. The runs are
 listed in the following table. ``signoff.csv`` holds the main figures of
 runs 27 and 28 (release 1.0) and of run 39 (revision 1.1), as the
 sign-off command wrote them with ``--record``, renewed for the bench and
-power groups by runs 50, 51 and 56. Its record check compares later runs
+power groups by runs 50, 51 and 56, and those of runs 63 and 75
+(revision 2.0). Its record check compares later runs
 with it. Slacks are at SS for setup and the worst
 corner for hold; a dash marks a figure that the run did not reach.
 
@@ -145,3 +146,33 @@ Run   Level         Checks                                        Result        
 57    dpd_lane      mutants, seed 2                               29 of 30, 20 of 20           r10_bench
 58    dpd_lane      mutants, seed 3                               28 of 30, 19 of 20           r10_bench
 ====  ============  ============================================  ===========================  ===========
+
+Runs 59 to 76 belong to revision 2.0 (record R11). Runs 59 to 61 judge
+the release folders of release 1.0 and revision 1.1, rebuilt from an
+empty build folder. They are listed in the following table.
+
+====  =============  ========================  ==========  =========  =========  =============  ===========
+Run   Level          Checks                    WNS (ps)    Hold (ps)  Power mW   Cell area um2  Record
+====  =============  ========================  ==========  =========  =========  =============  ===========
+59    dpd_lane       full, release 1.0         +2.6        +3.4       57.56      3,406          r11_rev2
+60    dpd_top        full, release 1.0         +21.9       +4.0       643.82     7,060          r11_rev2
+61    dpd_top_eco1   full, revision 1.1        +20.4       +4.0       643.85     7,084          r11_rev2
+62    dpd_lane_rev2  full, no record row       +3.5        +0.4       47.85      3,425          r11_rev2
+63    dpd_lane_rev2  full, recorded            +3.5        +0.4       47.85      3,425          r11_rev2
+64    dpd_lane_rev2  full, release             +3.5        +0.4       47.85      3,425          r11_rev2
+65    dpd_lane_rev2  mutants, coverage         29 of 30    20 of 20   .          .              r11_rev2
+66    dpd_lane_rev2  the same, seed 2          30 of 30    20 of 20   .          .              r11_rev2
+67    dpd_lane_rev2  the same, seed 3          28 of 30    19 of 20   .          .              r11_rev2
+68    dpd_top_rev2   mutants, coverage         29 of 30    20 of 20   .          .              r11_rev2
+69    dpd_top_rev2   the same, seed 2          28 of 30    19 of 20   .          .              r11_rev2
+70    dpd_top_rev2   the same, seed 3          29 of 30    20 of 20   .          .              r11_rev2
+71    dpd_top_rev2   groups, trial T5          pass        pass       .          .              r11_rev2
+72    dpd_top_rev2   groups, trial T7          pass        pass       465.0      .              r11_rev2
+73    dpd_top_rev2   slack, electrical, T7     +23.2       +6.0       .          .              r11_rev2
+74    dpd_top_rev2   slack, electrical, T8     +18.9       +5.2       .          .              r11_rev2
+75    dpd_top_rev2   full, recorded            +18.9       +5.2       465.02     6,971          r11_rev2
+76    dpd_top_rev2   full, release             .           .          .          .              r11_rev2
+====  =============  ========================  ==========  =========  =========  =============  ===========
+
+For runs 65 to 70 the slack columns give the mutants caught of 30 and of
+20 in control logic. Run 72 failed its electrical check (trial T7).

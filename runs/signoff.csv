@@ -58,3 +58,20 @@ dpd_top_eco1,setup_slack_ns,0.020448
 dpd_top_eco1,synth_cells,30008
 dpd_top_eco1,timed_endpoints,39774
 dpd_top_eco1,wire_length_um,1.18064e+06
+dpd_top_rev2,bench_lane_gsps,1.41004
+dpd_top_rev2,bench_link_latency_cycles,15
+dpd_top_rev2,cell_area_um2,6971.31
+dpd_top_rev2,core_area_um2,147568
+dpd_top_rev2,die_area_um2,149239
+dpd_top_rev2,excepted_endpoints,1443
+dpd_top_rev2,exceptions,21
+dpd_top_rev2,hold_slack_ns,0.005181
+dpd_top_rev2,max_delays_ns,13.2692
+dpd_top_rev2,multicycles,3
+dpd_top_rev2,period_ns,0.7092
+dpd_top_rev2,power_mw,465.023
+dpd_top_rev2,setup_slack_ns,0.018927
+dpd_top_rev2,standard_cell_power_mw,20.8314
+dpd_top_rev2,synth_cells,30155
+dpd_top_rev2,timed_endpoints,40362
+dpd_top_rev2,wire_length_um,1.17896e+06

@@ -332,11 +332,14 @@ def main():
                for flavor, (count, value) in sorted(leakage.items())]
     table("leakage by threshold class", ["class", "cells", "leakage_mw", "share_pct"], vt_rows)
 
-    # clock: tree cells, clock gates, register and RAM clock pins
+    # clock: tree cells, clock gates wherever their unit, register and RAM
+    # clock pins
     clock = defaultdict(float)
     for name, cell, _, _, _, total in rows:
-        if unit_of[name] == "clock tree":
-            clock["clock gates" if cell.startswith("ICG") else "tree cells and roots"] += total
+        if cell.startswith("ICG"):
+            clock["clock gates"] += total
+        elif unit_of[name] == "clock tree":
+            clock["tree cells and roots"] += total
     clock_rows = [[kind, mw(value)] for kind, value in clock.items()]
     if args.registers:
         pins = defaultdict(float)
