@@ -1206,7 +1206,7 @@ keeps its L-shaped outline.
 The tree is built through the gates. In the lane, the tree builder takes
 each register gate as a sink and balances the time behind it, and each
 gain RAM's write gate stands at the RAM's ``wclk`` pin as an ICGx5 and
-hangs, with the RAM's ``rclk``, on a copy of the nearest leaf buffer. At
+hangs on a copy of the nearest leaf buffer, as the RAM's ``rclk`` does. At
 the top, groups of over 100 registers lie up to 260 um apart, so that one
 gate with a tree behind it was 60 to 140 ps later than the free leaves.
 The flow therefore copies each register gate once for every cluster of at
@@ -1241,5 +1241,7 @@ functional mode, and each is answered by a proof (``make
 formal-lane-rev2`` and ``formal-top-rev2``), as in section 5.5. One is new:
 the hold path of the lane's pair register, which its gate never uses while
 ``scan_mode`` is low. The sign-off command proves from a start of zeros,
-so it takes a blend weight gate that loses its reset term as equivalent;
-only the four-state run catches that fault.
+so it takes a blend weight gate that loses its reset term as equivalent,
+and only the four-state run catches that fault. Every gate-enable mutant
+of the draws of seeds 1 to 3 is listed with its verdict in record R11,
+section 5.
