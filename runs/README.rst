@@ -171,7 +171,7 @@ Run   Level          Checks                    WNS (ps)    Hold (ps)  Power mW  
 73    dpd_top_rev2   slack, electrical, T7     +23.2       +6.0       .          .              r11_rev2
 74    dpd_top_rev2   slack, electrical, T8     +18.9       +5.2       .          .              r11_rev2
 75    dpd_top_rev2   full, recorded            +18.9       +5.2       465.02     6,971          r11_rev2
-76    dpd_top_rev2   full, release             .           .          .          .              r11_rev2
+76    dpd_top_rev2   full, release             +18.9       +5.2       465.02     6,971          r11_rev2
 ====  =============  ========================  ==========  =========  =========  =============  ===========
 
 For runs 65 to 70 the slack columns give the mutants caught of 30 and of

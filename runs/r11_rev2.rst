@@ -43,7 +43,7 @@ Run   Level          Checks                                               Result
 73    dpd_top_rev2   slack, electrical                                    pass (trial T7 with the enable fix)
 74    dpd_top_rev2   slack, electrical                                    pass (trial T8, the final layout)
 75    dpd_top_rev2   full, ``--record``                                   SIGNOFF PASS, 465.02 mW
-76    dpd_top_rev2   full, ``--release``                                  not ended yet
+76    dpd_top_rev2   full, ``--release``                                  SIGNOFF PASS, record check passed
 ====  =============  ===================================================  =====================================
 
 The last lines of the sign-off runs were as follows:
@@ -60,6 +60,8 @@ The last lines of the sign-off runs were as follows:
            figures: ... power_mw=465.02 period_ns=0.7092 setup_slack_ns=0.018927
            hold_slack_ns=0.005181 ... standard_cell_power_mw=20.831
            SIGNOFF PASS dpd_top_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   run 76: PASS  record       19 of 19 items passed, 0 s
+           SIGNOFF PASS dpd_top_rev2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Runs 59 to 61 show that the release folders rebuild to the figures of
 their records: each record check passed within 2%, and the power of the
