@@ -28,6 +28,8 @@ include tools/tools.mk
 -include scripts/checks.mk
 -include eco/eco.mk
 -include rev2/rev2.mk
+-include rev3/rev3.mk
+-include scripts/frozen.mk
 -include scripts/power.mk
 -include formal/formal.mk
 

@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------------
+# rev3.mk : patched copy, synthesis and benches of revision 3.0
+# ----------------------------------------------------------------------------
+
+REV3_DIR         := $(BUILD)/rev3
+REV3_SRC         := $(REV3_DIR)/src
+REV3_BASE        := $(REV3_DIR)/base
+REV3_EDIT        := $(REV3_DIR)/edit
+REV3_PATCH       := rev3/rtl.patch
+REV3_EDITED      := rtl designs
+REV3_DESIGN_dpd_lane := $(REV3_DIR)/dpd_lane.json
+REV3_DESIGN_dpd_top  := $(REV3_DIR)/dpd_top.json
+REV3_SYNTH       := $(REV3_DIR)/synth
+REV3_LAYOUT_dpd_lane := $(BUILD)/dpd_lane_rev3
+REV3_LAYOUT_dpd_top  := $(BUILD)/dpd_top_rev3
+REV3_LANE_LIBERTY    := $(REV3_LAYOUT_dpd_lane)/dpd_lane_slow.lib
+SDC_rev3_dpd_lane    := constraints/dpd_lane_rev3.func.sdc
+SDC_rev3_dpd_top     := constraints/dpd_top_rev3.func.sdc
+REV3_CONSTRAINTS     := $(wildcard constraints/dpd_*_rev3.*.sdc)
+
+.PHONY: rev3-src rev3-edit rev3-patch synth-rev3 rev3-bench
+
+# ============================================================================
+# Patched copy
+# ============================================================================
+# Revision 2.0's copy, with its patch applied, is the base of revision 3.0's
+# own patch.
+REV3_INPUTS       = $(REV2_INPUTS) $(REV3_PATCH)
+
+rev3-src: $(REV3_DESIGN_dpd_top)
+
+$(STAMPS)/rev3-src.sha256: FORCE
+	@$(call content_stamp,$@,$(REV3_INPUTS),)
+
+$(REV3_DESIGN_dpd_top): $(STAMPS)/rev3-src.sha256 $(REV2_DESIGN_dpd_top)
+	@rm -rf $(REV3_DESIGN_dpd_lane) $@ $(REV3_SRC) $(REV3_SRC).new $(REV3_BASE)
+	@mkdir -p $(REV3_DIR)
+	@cp -r $(REV2_SRC) $(REV3_BASE)
+	@cp -r $(REV2_SRC) $(REV3_SRC).new
+	@patch -p1 -d $(REV3_SRC).new --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet < $(REV3_PATCH) \
+	  || { echo "rev3: $(REV3_PATCH) does not apply to revision 2.0"; exit 1; }
+	@mv $(REV3_SRC).new $(REV3_SRC)
+	@python3 eco/eco_design.py $(REV3_SRC)/designs/dpd_lane.json $(REV3_SRC) > $(REV3_DESIGN_dpd_lane)
+	@python3 eco/eco_design.py $(REV3_SRC)/designs/dpd_top.json $(REV3_SRC) > $@
+	@echo "rev3: patched copy in $(REV3_SRC), design descriptions in $(REV3_DIR)"
+
+$(REV3_DESIGN_dpd_lane): $(REV3_DESIGN_dpd_top) ;
+
+# ============================================================================
+# Changing the RTL
+# ============================================================================
+# rev3-edit makes a working copy once and never overwrites it. rev3-patch
+# writes the patch again from its difference to revision 2.0.
+rev3-edit: $(REV3_DESIGN_dpd_top)
+	@if [ -d $(REV3_EDIT) ]; then \
+	  echo "rev3: $(REV3_EDIT) exists and is kept"; \
+	else \
+	  cp -r $(REV3_SRC) $(REV3_EDIT); echo "rev3: edit the RTL in $(REV3_EDIT), then make rev3-patch"; \
+	fi
+
+rev3-patch: $(REV3_DESIGN_dpd_top)
+	@test -d $(REV3_EDIT) || { echo "rev3: no working copy, make rev3-edit first"; exit 1; }
+	@cd $(REV3_DIR) && for folder in $(REV3_EDITED); do \
+	  diff -ruN base/$$folder edit/$$folder || test $$? -eq 1; \
+	done | sed -E 's/^((---|\+\+\+) [^\t]*)\t.*$$/\1/' > $(CURDIR)/$(REV3_PATCH).new
+	@mv $(REV3_PATCH).new $(REV3_PATCH)
+	@echo "rev3: $(REV3_PATCH) written, $$(grep -c '^+++ ' $(REV3_PATCH)) files changed"
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# Both levels are synthesized against the grade's constraints, and the top
+# reads the lane of revision 3.0 through its slow view.
+REV3_RTL_dpd_lane = $(addprefix $(REV3_SRC)/,$(RTL_dpd_lane))
+REV3_RTL_dpd_top  = $(addprefix $(REV3_SRC)/,$(RTL_dpd_top))
+
+synth-rev3: $(REV3_SYNTH)/dpd_lane/synth.v $(REV3_SYNTH)/dpd_top/synth.v
+
+$(STAMPS)/synth-rev3-dpd_top.sha256 $(REV3_SYNTH)/dpd_top/synth.v: LANE_LIBERTY = $(REV3_LANE_LIBERTY)
+$(STAMPS)/synth-rev3-dpd_top.sha256: $(REV3_LANE_LIBERTY)
+
+$(STAMPS)/synth-rev3-%.sha256: $(REV3_DESIGN_dpd_top) FORCE
+	@$(call content_stamp,$@,$(REV3_RTL_$*) $(SDC_rev3_$*) $(SYNTH_SCRIPTS) $(SYNTH_MACRO_LIBS_$*),$(call synth_settings,$*))
+
+$(REV3_SYNTH)/%/synth.v: $(STAMPS)/synth-rev3-%.sha256
+	@echo "synthesis of $* of revision 3.0"
+	@rm -rf $(REV3_SYNTH)/$*/stages
+	@$(call synth_run,$*,$(SDC_rev3_$*),$(REV3_RTL_$*),$(REV3_SYNTH)/$*)
+	@python3 scripts/cell_report.py $@ --top $* --limits signoff/$*_rev3.limits.toml \
+	  --macros $(sort $(MACROS_dpd_top) $(MACROS_dpd_lane)) --slvt-max-pct $(SLVT_MAX_PCT) || true
+
+# ============================================================================
+# Benches
+# ============================================================================
+# The locked benches through the sign-off command, at the grade's period
+rev3-bench: $(addprefix rev3-bench-,$(LEVELS))
+rev3-bench-%: $(REV3_DESIGN_dpd_top) FORCE
+	$(SIGNOFF) run signoff/$*_rev3.toml --only $(BENCH_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff-bench/$*_rev3
+
+# ============================================================================
+# Layout
+# ============================================================================
+# A stage of revision 3.0 runs its own script where flow/LEVEL_rev3 has one.
+# Else the script of revision 2.0 or release 1.0 runs under revision 3.0's
+# settings, which name the grade's netlist, constraints, lane and build
+# folder.
+REV3_LAYOUT_ENV_dpd_lane = LAYOUT_BUILD=$(CURDIR)/$(REV3_LAYOUT_dpd_lane) \
+                           LAYOUT_NETLIST=$(CURDIR)/$(REV3_SYNTH)/dpd_lane/synth.v
+REV3_LAYOUT_ENV_dpd_top  = LAYOUT_BUILD=$(CURDIR)/$(REV3_LAYOUT_dpd_top) \
+                           LAYOUT_NETLIST=$(CURDIR)/$(REV3_SYNTH)/dpd_top/synth.v \
+                           LAYOUT_LANE=$(CURDIR)/$(REV3_LAYOUT_dpd_lane)
+rev3_own_script  = $(wildcard flow/$(1)_rev3/$(2).tcl)
+rev3_base_script = $(or $(wildcard flow/$(1)_rev2/$(2).tcl),flow/$(1)/$(2).tcl)
+rev3_script      = $(or $(call rev3_own_script,$(1),$(2)),flow/$(1)_rev3/inherited.tcl)
+rev3_script_env  = $(if $(call rev3_own_script,$(1),$(2)),,LAYOUT_STAGE_SCRIPT=$(call rev3_base_script,$(1),$(2)))
+rev3_settings    = flow/$(1)_rev3/setup.tcl $(wildcard flow/$(1)_rev2/setup.tcl) flow/$(1)/setup.tcl
+rev3_scripts     = $(call rev3_script,$(1),$(2)) $(if $(call rev3_own_script,$(1),$(2)),,$(call rev3_base_script,$(1),$(2)))
+
+# $(call rev3_stage,LEVEL,STAGE,INPUTS)
+define rev3_stage
+$(STAMPS)/layout-$(1)_rev3-$(2).sha256: $(call rev3_scripts,$(1),$(2)) $(call rev3_settings,$(1)) $(LAYOUT_LIBRARY) $(3) $$(REV3_LAYOUT_INPUTS_$(1)) FORCE
+	@$$(call content_stamp,$$@,$(call rev3_scripts,$(1),$(2)) $(call rev3_settings,$(1)) $(LAYOUT_LIBRARY) $(3) $$(REV3_LAYOUT_INPUTS_$(1)),$(PNR_THREADS))
+
+$(REV3_LAYOUT_$(1))/$(2).odb: $(STAMPS)/layout-$(1)_rev3-$(2).sha256
+	@mkdir -p $(REV3_LAYOUT_$(1))
+	@echo "layout $(1) of revision 3.0: $(2)"
+	@$(REV3_LAYOUT_ENV_$(1)) $(call rev3_script_env,$(1),$(2)) $(PNR_RUN) $(call rev3_script,$(1),$(2)) \
+	  > $(REV3_LAYOUT_$(1))/$(2).log 2>&1 || { tail -20 $(REV3_LAYOUT_$(1))/$(2).log; exit 1; }
+	@grep -hE '^(stage .* saved|utilization|worst setup|scan:|outline|Total  |gates:)' $(REV3_LAYOUT_$(1))/$(2).log
+endef
+
+-include flow/dpd_lane_rev3/stages.mk
+-include flow/dpd_top_rev3/stages.mk
