@@ -29,6 +29,8 @@ include tools/tools.mk
 -include eco/eco.mk
 -include rev2/rev2.mk
 -include rev3/rev3.mk
+-include rev3/verify.mk
+-include rev3/overlaps.mk
 -include scripts/frozen.mk
 -include scripts/power.mk
 -include formal/formal.mk
