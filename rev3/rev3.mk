@@ -131,3 +131,78 @@ endef
 
 -include flow/dpd_lane_rev3/stages.mk
 -include flow/dpd_top_rev3/stages.mk
+
+# ============================================================================
+# Timing plan
+# ============================================================================
+# Revision 2.0's netlists laid out under the grade's settings through the
+# clock tree, with scan, gates, derates and uncertainty in, and their worst
+# setup paths sorted by unit and register stage.
+REV3_PROBE       := $(REV3_DIR)/probe
+REV3_PROBE_STAGES := floorplan pdn place clock
+REV3_PROBE_ENV_dpd_lane = LAYOUT_BUILD=$(CURDIR)/$(REV3_PROBE)/dpd_lane \
+                          LAYOUT_NETLIST=$(CURDIR)/$(REV2_SYNTH)/dpd_lane/synth.v
+REV3_PROBE_ENV_dpd_top  = LAYOUT_BUILD=$(CURDIR)/$(REV3_PROBE)/dpd_top \
+                          LAYOUT_NETLIST=$(CURDIR)/$(REV2_SYNTH)/dpd_top/synth.v \
+                          LAYOUT_LANE=$(CURDIR)/$(REV2_LAYOUT_dpd_lane)
+
+.PHONY: rev3-probe
+rev3-probe: $(addprefix rev3-probe-,$(LEVELS))
+rev3-probe-%: FORCE
+	@mkdir -p $(REV3_PROBE)/$*
+	@for stage in $(REV3_PROBE_STAGES); do \
+	  base=flow/$*_rev2/$$stage.tcl; test -f $$base || base=flow/$*/$$stage.tcl; \
+	  $(REV3_PROBE_ENV_$*) LAYOUT_STAGE_SCRIPT=$$base $(PNR_RUN) flow/$*_rev3/inherited.tcl \
+	    > $(REV3_PROBE)/$*/$$stage.log 2>&1 || { tail -20 $(REV3_PROBE)/$*/$$stage.log; exit 1; }; \
+	  grep -hE '^(stage .* saved|worst setup)' $(REV3_PROBE)/$*/$$stage.log; \
+	done
+	@$(REV3_PROBE_ENV_$*) PATHS_SETUP=flow/$*_rev3/setup.tcl PATHS_STAGE=clock \
+	  PATHS_REPORT=$(CURDIR)/$(REV3_PROBE)/$*/clock.paths $(PNR_RUN) scripts/path_units.tcl > $(REV3_PROBE)/$*/paths.log 2>&1 \
+	  || { tail -20 $(REV3_PROBE)/$*/paths.log; exit 1; }
+	@python3 scripts/path_units.py $(REV3_PROBE)/$*/clock.paths --title "$* of revision 2.0 at 666.6 ps, clock stage" \
+	  | tee $(REV3_PROBE)/$*/paths.txt
+
+# ============================================================================
+# Own checks of the layouts
+# ============================================================================
+# The checks of release 1.0, each in a make call of its own with the files,
+# constraints and lane windows of revision 3.0. Nothing is built here, so a
+# missing file fails the check that reads it.
+.PHONY: check-rev3
+CHECK_REV3_DIR     ?= $(BUILD)/checks/rev3
+CHECK_REV3_TARGETS := check-flat check-lane-clocks check-top-clocks check-hold check-scan-shift \
+                      check-cells-top check-floorplan-top
+CHECK_REV3_INPUTS   = CHECKS_DIR=$(CHECK_REV3_DIR) CHECK_LAYOUTS= \
+                      $(foreach level,dpd_lane dpd_top,CHECK_NETLIST_$(level)=$(REV3_LAYOUT_$(level))/final.v \
+                        CHECK_SPEF_$(level)=$(REV3_LAYOUT_$(level))/final.spef \
+                        CHECK_CHAINS_$(level)=$(REV3_LAYOUT_$(level))/reports/scan_chains.txt \
+                        CHECK_DATABASE_$(level)=$(REV3_LAYOUT_$(level))/final.odb \
+                        CHECK_DEF_$(level)=$(REV3_LAYOUT_$(level))/final.def) \
+                      CHECK_LANE_VIEWS=$(REV3_LAYOUT_dpd_lane) LAYOUT_LANE=$(CURDIR)/$(REV3_LAYOUT_dpd_lane) \
+                      FLAT_REVISION=_rev3 FLAT_LANE_BUDGETS=$(CURDIR)/signoff/dpd_lane_rev3.timing.toml
+CHECK_REV3_SDC_check-lane-clocks = LAYOUT_SDC=$(CURDIR)/constraints/dpd_lane_rev3.func.sdc \
+                                   LAYOUT_SHIFT_SDC=$(CURDIR)/constraints/dpd_lane_rev3.shift.sdc
+CHECK_REV3_SDC_check-top-clocks  = LAYOUT_SDC=$(CURDIR)/constraints/dpd_top_rev3.func.sdc \
+                                   LAYOUT_SHIFT_SDC=$(CURDIR)/constraints/dpd_top_rev3.shift.sdc
+
+check-rev3:
+	@failed=0; start=$$(date +%s); \
+	for target in $(CHECK_REV3_TARGETS); do \
+	  settings=""; \
+	  test $$target = check-lane-clocks && settings="$(CHECK_REV3_SDC_check-lane-clocks)"; \
+	  test $$target = check-top-clocks && settings="$(CHECK_REV3_SDC_check-top-clocks)"; \
+	  if $(MAKE) --no-print-directory $$target $(CHECK_REV3_INPUTS) $$settings; then \
+	    echo "check-rev3: $$target passed"; \
+	  else \
+	    echo "check-rev3: $$target FAILED"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	mkdir -p $(CHECK_REV3_DIR)/cells; \
+	if python3 scripts/cell_report.py $(REV3_LAYOUT_dpd_lane)/final.v --top dpd_lane --limits signoff/dpd_lane_rev3.limits.toml \
+	     --macros $(MACROS_dpd_lane) --slvt-max-pct $(SLVT_MAX_PCT) | tee $(CHECK_REV3_DIR)/cells/dpd_lane.txt; then \
+	  echo "check-rev3: lane cells passed"; \
+	else \
+	  echo "check-rev3: lane cells FAILED"; failed=$$((failed + 1)); \
+	fi; \
+	echo "check-rev3: $$failed checks failed after $$(( $$(date +%s) - start )) s"; \
+	test $$failed -eq 0
