@@ -68,13 +68,13 @@ set dsp [at_mean_arrival clk_dsp]
 # ============================================================================
 
 # Both edges follow the top's sample arrivals at the lane pins, measured
-# from the lane registers' mean edge on the routed levels: 26.5 ps at the
-# earliest (FF) and 393.3 ps at the latest (SS). The hold edge sits 11.5 ps
-# under the earliest, so the port needs no hold buffers, and the setup edge
-# 46.7 ps over the latest.
+# from the lane registers' mean edge on the routed levels of this grade:
+# -4.4 ps at the earliest (FF) and 394.2 ps at the latest (SS). The hold
+# edge keeps 15.6 ps under the earliest and the setup edge 25.8 ps over the
+# latest.
 set sample_in [get_ports {sin_tvalid sin_tdata[*] sin_tuser[*]}]
-set_input_delay  {*}$dsp -max 440 $sample_in
-set_input_delay  {*}$dsp -min  15 $sample_in
+set_input_delay  {*}$dsp -max 420 $sample_in
+set_input_delay  {*}$dsp -min -20 $sample_in
 
 set_output_delay {*}$dsp -max 410 [get_ports sin_tready]
 set_output_delay {*}$dsp -min   0 [get_ports sin_tready]
@@ -84,14 +84,14 @@ set_output_delay {*}$dsp -min   0 [get_ports sin_tready]
 # ============================================================================
 
 # The top's spine registers launch about as early as the lane's own. Their
-# data reach the lane pins 58.9 ps (FF) to 346.9 ps (SS) after the lane's
-# mean edge, and the synchronized reset 106.1 to 362.2 ps. The hold edges
-# sit under the earliest arrivals, so these ports need no hold buffers.
+# data reach the lane pins 21.2 ps (FF) to 329.7 ps (SS) after the lane's
+# mean edge, and the synchronized reset 58.8 to 426.4 ps. Each edge keeps
+# at least 16 ps under the earliest or 23 ps over the latest arrival.
 set spine_in [get_ports {fch_* kctl_* sysref}]
-set_input_delay  {*}$dsp -max 390 $spine_in
-set_input_delay  {*}$dsp -min  40 $spine_in
-set_input_delay  {*}$dsp -max 420 [get_ports rst_dsp_n]
-set_input_delay  {*}$dsp -min  80 [get_ports rst_dsp_n]
+set_input_delay  {*}$dsp -max 360 $spine_in
+set_input_delay  {*}$dsp -min   5 $spine_in
+set_input_delay  {*}$dsp -max 450 [get_ports rst_dsp_n]
+set_input_delay  {*}$dsp -min  40 [get_ports rst_dsp_n]
 
 set_output_delay {*}$dsp -max 350 [get_ports kst_*]
 set_output_delay {*}$dsp -min   0 [get_ports kst_*]
@@ -101,10 +101,13 @@ set_output_delay {*}$dsp -min   0 [get_ports kst_*]
 # ============================================================================
 
 # The lane delivers its samples 50 ps earlier than in release 1.0, so that
-# the top keeps 100 ps for its spine wires against the forwarded clock.
+# the top keeps 100 ps for its spine wires against the forwarded clock. The
+# hold edge is the forwarded edge itself, since the top repairs hold on its
+# own data and clock routes at its ports. The 50 ps that release 1.0 kept
+# there cost each output about 140 ps of hold buffers at SS.
 set sample_out [get_ports {sout_data[*] sout_valid}]
 set_output_delay -clock clk_link_out -max 800 $sample_out
-set_output_delay -clock clk_link_out -min -50 $sample_out
+set_output_delay -clock clk_link_out -min   0 $sample_out
 
 # ============================================================================
 # Scan ports (clk_dsp)
@@ -112,8 +115,8 @@ set_output_delay -clock clk_link_out -min -50 $sample_out
 
 # clk_scan is idle in functional mode, so the chain ends are timed as the
 # sample ports beside them.
-set_input_delay  {*}$dsp -max 440 [get_ports scan_in[*]]
-set_input_delay  {*}$dsp -min  15 [get_ports scan_in[*]]
+set_input_delay  {*}$dsp -max 420 [get_ports scan_in[*]]
+set_input_delay  {*}$dsp -min -20 [get_ports scan_in[*]]
 
 set_output_delay {*}$dsp -max 410 [get_ports scan_out[*]]
 set_output_delay {*}$dsp -min   0 [get_ports scan_out[*]]
