@@ -23,3 +23,22 @@ dict for {name path} {
 }
 
 source [file join [file dirname [info script]] .. dpd_lane_rev2 setup.tcl]
+source [file join [file dirname [info script]] recover.tcl]
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Clusters of up to 64 registers a leaf. The tree builder's default, tuned
+# for timing at this period, took 90 buffers where revision 2.0 had 61, and
+# the lane's standard cells then missed their power goal by 0.4 mW.
+set clock_tree_options {-sink_clustering_size 64}
+
+# ============================================================================
+# Repair on the routed layout
+# ============================================================================
+
+# Power recovery swaps cells in rounds of falling output slack (ps), and
+# keeps this setup slack (ps) on extracted wires.
+set recover_thresholds   {150 100 70 50 35 25}
+set recover_setup_margin 12

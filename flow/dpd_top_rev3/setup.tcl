@@ -23,3 +23,27 @@ dict for {name path} {
 }
 
 source [file join [file dirname [info script]] .. dpd_top_rev2 setup.tcl]
+source [file join [file dirname [info script]] .. dpd_lane_rev3 recover.tcl]
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The root mux of the top's registers takes its clock this many buffer
+# levels above the lane tap nearest to it.
+set root_tap_levels_up 1
+
+# The bank output gates and their copies take the tree buffer whose arrival
+# plus this delay (ps at SS, the gate and its leaf wire) is nearest the
+# registers' mean.
+set retapped_gate_patterns {u_store.g_bank_output*.u_bank_output_clock_gate.u_cell*}
+set retapped_gate_delay    45
+
+# ============================================================================
+# Repair on the routed layout
+# ============================================================================
+
+# Power recovery swaps cells in rounds of falling output slack (ps), and
+# keeps this setup slack (ps) on extracted wires.
+set recover_thresholds   {150 100 70 50}
+set recover_setup_margin 20

@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------------
+# recover.tcl : SLVT cells back to LVT where setup allows
+# ----------------------------------------------------------------------------
+
+# Repair buys SLVT cells against estimates that read the clock nets later
+# than extraction does, and many of them end with far more setup slack
+# than they were bought for. On extracted wires, a cell whose output has
+# more slack than a round's threshold goes to LVT, whose cells have the
+# same footprint and pins, so that no wire changes. The swapped cells on
+# every path left under the margin, and those that load its nets, go back,
+# until none is. Paths that the repair left under the margin keep their
+# slack.
+proc recover_slvt {thresholds margin} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [string match ICG* $master] || [$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        lappend candidates [list [$inst getName] [[$iterm getMTerm] getName] $master]
+      }
+    }
+  }
+
+  set margin    [expr {min($margin, [sta::worst_slack -max])}]
+  set recovered 0
+  foreach threshold $thresholds {
+    set swapped [dict create]
+    foreach candidate $candidates {
+      lassign $candidate name pin master
+      if {[get_property [get_cells $name] ref_name] ne $master} {
+        continue
+      }
+      if {[get_property [get_pins $name/$pin] slack_max] > $threshold} {
+        replace_cell [get_cells $name] [regsub {_SL$} $master {_L}]
+        dict set swapped $name $master
+      }
+    }
+    for {set pass 0} {$pass < 20} {incr pass} {
+      set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+      set reverted 0
+      foreach path $paths {
+        set names {}
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          lappend names [get_full_name [get_property $pin instance]]
+          foreach net [get_nets -quiet -of_objects $pin] {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+              lappend names [get_full_name [get_property $load instance]]
+            }
+          }
+        }
+        foreach name $names {
+          if {[dict exists $swapped $name]} {
+            replace_cell [get_cells $name] [dict get $swapped $name]
+            dict unset swapped $name
+            incr reverted
+          }
+        }
+      }
+      if {$reverted == 0} {
+        break
+      }
+    }
+    incr recovered [dict size $swapped]
+    puts [format "recover: %d cells to LVT above %g ps of slack, worst setup %.1f ps" \
+      [dict size $swapped] $threshold [sta::worst_slack -max]]
+  }
+  puts "recover: $recovered SLVT cells to LVT in all"
+}
