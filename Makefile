@@ -253,15 +253,20 @@ CI_STEPS       := model $(addprefix bench-,$(LEVELS)) synth lane-final layout-to
                   rev2-src $(addprefix rev2-bench-,$(LEVELS)) rev2-gates rev2-gates-scripts rev2-gates-mutants \
                   rev2-overlaps rev2-overlaps-scripts formal-lane-rev2 formal-lane-rev2-scripts \
                   formal-top-rev2 formal-top-rev2-scripts lane-final-rev2 rev2-pins rev2-pins-scripts rev2-gate-duty-scripts \
-                  layout-top-rev2
+                  layout-top-rev2 check-frozen check-frozen-scripts \
+                  rev3-src $(addprefix rev3-bench-,$(LEVELS)) rev3-gates rev3-gates-scripts rev3-gates-mutants \
+                  rev3-overlaps-miss rev3-overlaps-miss-scripts formal-lane-rev3 formal-lane-rev3-scripts \
+                  formal-top-rev3 formal-top-rev3-scripts lane-final-rev3 rev3-pins layout-top-rev3
 
 # The layout steps run one after another, and eco-src makes the patched
 # copy of the ECO. Every other step takes the files that they build as they
 # are (make -o), so that no two makes walk the same content stamps at once.
-CI_BUILD_STEPS := synth lane-final layout-top ci-flow eco-layout eco-src rev2-src lane-final-rev2 layout-top-rev2
+CI_BUILD_STEPS := synth lane-final layout-top ci-flow eco-layout eco-src rev2-src lane-final-rev2 layout-top-rev2 \
+                  rev3-src lane-final-rev3 layout-top-rev3
 CI_BUILT       := $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)/synth.v $(BUILD)/$(level)/place.odb \
                     $(BUILD)/$(level)/final.odb) $(BUILD)/dpd_lane/final.gds $(LANE_VIEWS) $(ECO_DESIGN) \
-                    $(REV2_DESIGN_dpd_lane) $(REV2_DESIGN_dpd_top) $(REV2_LAYOUT_dpd_lane)/final.gds $(REV2_LANE_VIEWS)
+                    $(REV2_DESIGN_dpd_lane) $(REV2_DESIGN_dpd_top) $(REV2_LAYOUT_dpd_lane)/final.gds $(REV2_LANE_VIEWS) \
+                    $(REV3_DESIGN_dpd_lane) $(REV3_DESIGN_dpd_top) $(REV3_LAYOUT_dpd_lane)/final.gds $(REV3_LANE_VIEWS)
 
 # Checks of the lane's layout alone, and checks of test cases alone
 CI_LANE_CHECKS := $(filter check-lane-clocks check-lane-clocks-scripts check-scan-shift-scripts check-hold-scripts,$(CHECK_TARGETS))
@@ -302,6 +307,18 @@ $(addprefix ci-step-,rev2-pins rev2-pins-scripts): ci-step-lane-final-rev2
 CI_SETTINGS_lane-final-rev2  := -o $(REV2_DESIGN_dpd_top) -o $(BUILD)/dpd_lane/dpd_lane.lef
 CI_SETTINGS_layout-top-rev2  := -o $(REV2_DESIGN_dpd_top) -o $(BUILD)/dpd_lane/dpd_lane.lef
 
+# Revision 3.0 does the same on revision 2.0's copy.
+ci-step-rev3-src: ci-step-rev2-src
+$(addprefix ci-step-,$(addprefix rev3-bench-,$(LEVELS)) rev3-gates rev3-gates-scripts rev3-gates-mutants \
+                  rev3-overlaps-miss rev3-overlaps-miss-scripts formal-lane-rev3 formal-lane-rev3-scripts \
+                  formal-top-rev3 formal-top-rev3-scripts): ci-step-rev3-src
+ci-step-lane-final-rev3: ci-step-rev3-src ci-step-lane-final
+ci-step-layout-top-rev3: ci-step-lane-final-rev3
+ci-step-rev3-pins: ci-step-lane-final-rev3
+CI_SETTINGS_rev3-src         := -o $(REV2_DESIGN_dpd_top)
+CI_SETTINGS_lane-final-rev3  := -o $(REV3_DESIGN_dpd_top) -o $(BUILD)/dpd_lane/dpd_lane.lef
+CI_SETTINGS_layout-top-rev3  := -o $(REV3_DESIGN_dpd_top) -o $(BUILD)/dpd_lane/dpd_lane.lef
+
 # The lane's and the top's clock checks write the same lane clock report.
 # The top's bad inputs write theirs in a folder of their own, so that they
 # can run beside the top's check.
@@ -330,6 +347,7 @@ ci-step-%: FORCE
 
 # The long chains are named first, so that make starts them first.
 CI_FIRST       := ci-flow check-top-clocks-scripts bench-dpd_top eco-bench rev2-bench-dpd_top layout-top-rev2 \
+                  rev3-bench-dpd_top layout-top-rev3 \
                   early-dpd_top check-flat check-top-clocks
 ci-steps: $(addprefix ci-step-,$(filter $(CI_STEPS),$(CI_FIRST)) $(CI_STEPS))
 

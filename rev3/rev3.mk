@@ -206,3 +206,12 @@ check-rev3:
 	fi; \
 	echo "check-rev3: $$failed checks failed after $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Lane pins
+# ============================================================================
+# The lane of revision 3.0 keeps the outline and pins of release 1.0's.
+# rev2-pins-scripts sees the same comparison fail on a moved pin.
+.PHONY: rev3-pins
+rev3-pins: $(BUILD)/dpd_lane/dpd_lane.lef $(REV3_LAYOUT_dpd_lane)/dpd_lane.lef
+	@python3 scripts/lef_pins.py $^
