@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] inherited.tcl]
 # Power recovery
 # ============================================================================
 
-recover_slvt $recover_thresholds $recover_setup_margin
+recover_slvt $recover_thresholds $recover_setup_margin $recover_tolerance
 
 # ============================================================================
 # Layout and routed timing

@@ -10,7 +10,7 @@
 # every path left under the margin, and those that load its nets, go back,
 # until none is. Paths that the repair left under the margin keep their
 # slack.
-proc recover_slvt {thresholds margin} {
+proc recover_slvt {thresholds margin recover_tolerance} {
   set block [ord::get_db_block]
   set candidates {}
   foreach inst [$block getInsts] {
@@ -25,10 +25,10 @@ proc recover_slvt {thresholds margin} {
     }
   }
 
-  set margin    [expr {min($margin, [sta::worst_slack -max])}]
-  set recovered 0
+  set margin  [expr {min($margin, [sta::worst_slack -max])}]
+  set swapped [dict create]
   foreach threshold $thresholds {
-    set swapped [dict create]
+    set round [dict create]
     foreach candidate $candidates {
       lassign $candidate name pin master
       if {[get_property [get_cells $name] ref_name] ne $master} {
@@ -37,10 +37,15 @@ proc recover_slvt {thresholds margin} {
       if {[get_property [get_pins $name/$pin] slack_max] > $threshold} {
         replace_cell [get_cells $name] [regsub {_SL$} $master {_L}]
         dict set swapped $name $master
+        dict set round $name $master
       }
     }
     for {set pass 0} {$pass < 20} {incr pass} {
-      set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+      set paths {}
+      foreach scene [get_scenes] {
+        lappend paths {*}[find_timing_paths -path_delay max -scenes [get_name $scene] -slack_max $margin \
+                            -group_path_count 100000 -endpoint_path_count 1]
+      }
       set reverted 0
       foreach path $paths {
         set names {}
@@ -54,8 +59,9 @@ proc recover_slvt {thresholds margin} {
           }
         }
         foreach name $names {
-          if {[dict exists $swapped $name]} {
-            replace_cell [get_cells $name] [dict get $swapped $name]
+          if {[dict exists $round $name]} {
+            replace_cell [get_cells $name] [dict get $round $name]
+            dict unset round $name
             dict unset swapped $name
             incr reverted
           }
@@ -65,9 +71,18 @@ proc recover_slvt {thresholds margin} {
         break
       }
     }
-    incr recovered [dict size $swapped]
-    puts [format "recover: %d cells to LVT above %g ps of slack, worst setup %.1f ps" \
+    # A round whose swaps still leave the worst slack further under the
+    # margin, through paths that the loop above does not trace, is undone.
+    if {[sta::worst_slack -max] < $margin - $recover_tolerance} {
+      dict for {name master} $round {
+        if {[dict exists $swapped $name]} {
+          replace_cell [get_cells $name] $master
+          dict unset swapped $name
+        }
+      }
+    }
+    puts [format "recover: %d cells in LVT after the round above %g ps of slack, worst setup %.1f ps" \
       [dict size $swapped] $threshold [sta::worst_slack -max]]
   }
-  puts "recover: $recovered SLVT cells to LVT in all"
+  puts "recover: [dict size $swapped] SLVT cells to LVT in all"
 }

@@ -38,7 +38,9 @@ set clock_tree_options {-sink_clustering_size 64}
 # Repair on the routed layout
 # ============================================================================
 
-# Power recovery swaps cells in rounds of falling output slack (ps), and
-# keeps this setup slack (ps) on extracted wires.
+# Power recovery swaps cells in rounds of falling output slack (ps). It
+# keeps this setup slack (ps) on extracted wires, less the tolerance (ps)
+# for side effects of a round that it does not trace to a path.
 set recover_thresholds   {150 100 70 50 35 25}
 set recover_setup_margin 12
+set recover_tolerance    4

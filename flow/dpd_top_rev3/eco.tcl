@@ -25,7 +25,7 @@ name_routed_hold_buffers {func shift} $build_dir/reports/hold.passes
 # ============================================================================
 
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-recover_slvt $recover_thresholds $recover_setup_margin
+recover_slvt $recover_thresholds $recover_setup_margin $recover_tolerance
 
 # ============================================================================
 # Reports
