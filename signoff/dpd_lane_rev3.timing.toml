@@ -28,13 +28,13 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Samples arrive 10.4 ps (FF) to 397.2 ps (SS) after the mean edge.
+# Samples arrive 10.4 ps (FF) to 406.8 ps (SS) after the mean edge.
 # sin_tready gets the top's 250 ps, 50 ps for the reset gate and the port
 # buffer, and 110 ps for the top's wires and registers.
 [[timing.port]]
 name      = ["sin_*"]
 modes     = ["func"]
-input_ns  = [-0.01, 0.42]
+input_ns  = [-0.01, 0.43]
 output_ns = [0.0, 0.41]
 
 # clk_scan is idle in functional mode, so the chain ends are held to the
@@ -42,7 +42,7 @@ output_ns = [0.0, 0.41]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [-0.01, 0.42]
+input_ns  = [-0.01, 0.43]
 output_ns = [0.0, 0.41]
 
 # Sample output counts from the forwarded sout_clk. It gets the top's 700 ps
@@ -55,19 +55,19 @@ output_ns = [0.0, 0.80]
 against   = "pin"
 
 # The spine interfaces are registered at both ends, and their data arrive
-# 37.3 ps (FF) to 306.6 ps (SS) after the mean edge.
+# 37.3 ps (FF) to 329.2 ps (SS) after the mean edge.
 [[timing.port]]
 name     = ["fch_*", "kctl_*", "sysref"]
 modes    = ["func"]
-input_ns = [0.015, 0.335]
+input_ns = [0.01, 0.36]
 
 # The synchronized reset fans out from one top register to all eight lanes
-# and arrives 79.5 ps (FF) to 398.9 ps (SS) after the mean edge. The lane
+# and arrives 79.5 ps (FF) to 453.0 ps (SS) after the mean edge. The lane
 # registers it once at its pin.
 [[timing.port]]
 name     = ["rst_dsp_n"]
 modes    = ["func"]
-input_ns = [0.055, 0.43]
+input_ns = [0.05, 0.48]
 
 # Status goes to the sequencer beside the lane, which samples 70 ps earlier.
 [[timing.port]]

@@ -43,7 +43,9 @@ set retapped_gate_delay    45
 # Repair on the routed layout
 # ============================================================================
 
-# Power recovery swaps cells in rounds of falling output slack (ps), and
-# keeps this setup slack (ps) on extracted wires.
+# Power recovery swaps cells in rounds of falling output slack (ps). It
+# keeps this setup slack (ps) on extracted wires, less the tolerance (ps)
+# for side effects of a round that it does not trace to a path.
 set recover_thresholds   {150 100 70 50}
 set recover_setup_margin 20
+set recover_tolerance    4
