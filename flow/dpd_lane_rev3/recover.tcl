@@ -12,10 +12,45 @@
 # slack.
 proc recover_slvt {thresholds margin recover_tolerance} {
   set block [ord::get_db_block]
+
+  # The cells that make a clock stay as they are: the clock dividers, and
+  # every cell that drives a cell whose output is a clock net, such as the
+  # inverter before the link clock mux.
+  set kept {}
+  if {[info exists ::clock_makers]} {
+    foreach inst [$block getInsts] {
+      foreach pattern $::clock_makers {
+        if {[string match $pattern [$inst getName]]} {
+          lappend kept [$inst getName]
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set driver [net_driver [$input getNet]]
+          if {$driver ne "NULL"} {
+            lappend kept [[$driver getInst] getName]
+          }
+        }
+      }
+    }
+  }
+  set kept [lsort -unique $kept]
+
   set candidates {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_SL $master] || [string match ICG* $master] || [$inst isDoNotTouch]} {
+    if {![string match *_ASAP7_75t_SL $master] || [string match ICG* $master] || [$inst isDoNotTouch]
+        || [lsearch -sorted $kept [$inst getName]] >= 0} {
       continue
     }
     foreach iterm [$inst getITerms] {
