@@ -16,7 +16,6 @@ REV3_LAYOUT_dpd_top  := $(BUILD)/dpd_top_rev3
 REV3_LANE_LIBERTY    := $(REV3_LAYOUT_dpd_lane)/dpd_lane_slow.lib
 SDC_rev3_dpd_lane    := constraints/dpd_lane_rev3.func.sdc
 SDC_rev3_dpd_top     := constraints/dpd_top_rev3.func.sdc
-REV3_CONSTRAINTS     := $(wildcard constraints/dpd_*_rev3.*.sdc)
 
 .PHONY: rev3-src rev3-edit rev3-patch synth-rev3 rev3-bench
 
@@ -180,18 +179,16 @@ CHECK_REV3_INPUTS   = CHECKS_DIR=$(CHECK_REV3_DIR) CHECK_LAYOUTS= \
                         CHECK_DEF_$(level)=$(REV3_LAYOUT_$(level))/final.def) \
                       CHECK_LANE_VIEWS=$(REV3_LAYOUT_dpd_lane) LAYOUT_LANE=$(CURDIR)/$(REV3_LAYOUT_dpd_lane) \
                       FLAT_REVISION=_rev3 FLAT_LANE_BUDGETS=$(CURDIR)/signoff/dpd_lane_rev3.timing.toml
-CHECK_REV3_SDC_check-lane-clocks = LAYOUT_SDC=$(CURDIR)/constraints/dpd_lane_rev3.func.sdc \
-                                   LAYOUT_SHIFT_SDC=$(CURDIR)/constraints/dpd_lane_rev3.shift.sdc
-CHECK_REV3_SDC_check-top-clocks  = LAYOUT_SDC=$(CURDIR)/constraints/dpd_top_rev3.func.sdc \
-                                   LAYOUT_SHIFT_SDC=$(CURDIR)/constraints/dpd_top_rev3.shift.sdc
+CHECK_REV3_LANE_SDC = LAYOUT_SDC=$(CURDIR)/constraints/dpd_lane_rev3.func.sdc \
+                      LAYOUT_SHIFT_SDC=$(CURDIR)/constraints/dpd_lane_rev3.shift.sdc
+CHECK_REV3_TOP_SDC  = LAYOUT_SDC=$(CURDIR)/constraints/dpd_top_rev3.func.sdc \
+                      LAYOUT_SHIFT_SDC=$(CURDIR)/constraints/dpd_top_rev3.shift.sdc
 
 check-rev3:
 	@failed=0; start=$$(date +%s); \
 	for target in $(CHECK_REV3_TARGETS); do \
-	  settings=""; \
-	  test $$target = check-lane-clocks && settings="$(CHECK_REV3_SDC_check-lane-clocks)"; \
-	  test $$target = check-top-clocks && settings="$(CHECK_REV3_SDC_check-top-clocks)"; \
-	  if $(MAKE) --no-print-directory $$target $(CHECK_REV3_INPUTS) $$settings; then \
+	  if $(MAKE) --no-print-directory $$target $(CHECK_REV3_INPUTS) \
+	       'CHECK_LANE_CONSTRAINTS=$(CHECK_REV3_LANE_SDC)' 'CHECK_TOP_CONSTRAINTS=$(CHECK_REV3_TOP_SDC)'; then \
 	    echo "check-rev3: $$target passed"; \
 	  else \
 	    echo "check-rev3: $$target FAILED"; failed=$$((failed + 1)); \

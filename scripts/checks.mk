@@ -32,6 +32,10 @@ CHECK_CHAINS_dpd_top   ?= $(BUILD)/dpd_top/reports/scan_chains.txt
 CHECK_DATABASE_dpd_top ?= $(BUILD)/dpd_top/final.odb
 CHECK_DEF_dpd_top      ?= $(BUILD)/dpd_top/final.def
 
+# Settings that name other constraints for the clock checks of each level
+CHECK_LANE_CONSTRAINTS  ?=
+CHECK_TOP_CONSTRAINTS   ?=
+
 # The lane's layout and the folder of its abstract and timing views
 CHECK_DATABASE_dpd_lane ?= $(BUILD)/dpd_lane/final.odb
 CHECK_DEF_dpd_lane      ?= $(BUILD)/dpd_lane/final.def
@@ -150,13 +154,13 @@ LANE_CLOCK_REPORT      := $(CLOCKS_DIR)/lane.clocks
 
 # $(call lane_clocks_run,LOG,SETTINGS): report LOG with .clocks
 lane_clocks_run        = CLOCK_DATABASE=$(CHECK_DATABASE_dpd_lane) CLOCK_SPEF=$(CHECK_SPEF_dpd_lane) \
-                       CLOCK_REPORT=$(basename $(1)).clocks $(2) \
+                       CLOCK_REPORT=$(basename $(1)).clocks $(CHECK_LANE_CONSTRAINTS) $(2) \
                        timeout $(CHECK_TIMEOUT_S) $(PNR_RUN) scripts/lane_clocks.tcl > $(1) 2>&1
 
 # $(call top_clocks_run,LOG,SETTINGS): report LOG with .clocks
 top_clocks_run         = CLOCK_DATABASE=$(CHECK_DATABASE_dpd_top) CLOCK_SPEF=$(CHECK_SPEF_dpd_top) \
                        CLOCK_LANE_REPORT=$(LANE_CLOCK_REPORT) LAYOUT_LANE=$(CHECK_LANE_VIEWS) \
-                       CLOCK_REPORT=$(basename $(1)).clocks $(2) \
+                       CLOCK_REPORT=$(basename $(1)).clocks $(CHECK_TOP_CONSTRAINTS) $(2) \
                        timeout $(CHECK_TIMEOUT_S) $(PNR_RUN) scripts/top_clocks.tcl > $(1) 2>&1
 
 CLOCK_SHOWN            := '^(slow|typical|fast) +(clk_|u_lane|lane pins)|^(lane|top)_clocks'
