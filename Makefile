@@ -205,11 +205,12 @@ check-scripts: FORCE
 # ============================================================================
 # Every level is rebuilt to GDS, lane first, each in a make call of its own
 # so that the top's synthesis finds the lane's views; functional ECO 1
-# follows on the released top, and revision 2.0 after both. The levels, the
-# ECO and revision 2.0 are then judged one run at a time.
-SIGNOFF_CONFIGS := $(LEVELS) dpd_top_eco1 dpd_lane_rev2 dpd_top_rev2
+# follows on the released top, and revisions 2.0 and 3.0 after both. The
+# levels, the ECO and the revisions are then judged one run at a time.
+SIGNOFF_CONFIGS := $(LEVELS) dpd_top_eco1 dpd_lane_rev2 dpd_top_rev2 dpd_lane_rev3 dpd_top_rev3
 FLOW_SIGNOFF_TARGETS_eco1 ?=
 FLOW_SIGNOFF_TARGETS_rev2 ?=
+FLOW_SIGNOFF_TARGETS_rev3 ?=
 
 signoff:
 	@for level in $(LEVELS); do \
@@ -222,6 +223,8 @@ signoff:
 	@$(MAKE) $(ECO1_SYNTH_DIR)/synth.v $(FLOW_SIGNOFF_TARGETS_eco1)
 	@test -n "$(FLOW_SIGNOFF_TARGETS_rev2)" || { echo "signoff: the flow defines no layout targets for revision 2.0"; exit 1; }
 	@$(MAKE) $(FLOW_SIGNOFF_TARGETS_rev2)
+	@test -n "$(FLOW_SIGNOFF_TARGETS_rev3)" || { echo "signoff: the flow defines no layout targets for revision 3.0"; exit 1; }
+	@$(MAKE) $(FLOW_SIGNOFF_TARGETS_rev3)
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-$$config.log || true; \
@@ -230,6 +233,8 @@ signoff:
 	$(MAKE) check || failed=1; \
 	$(MAKE) check-eco || failed=1; \
 	$(MAKE) check-rev2 || failed=1; \
+	$(MAKE) check-rev3 || failed=1; \
+	$(MAKE) check-frozen || failed=1; \
 	exit $$failed
 
 # Unit tests of the bit-exact reference model
