@@ -24,8 +24,32 @@ name_routed_hold_buffers {func shift} $build_dir/reports/hold.passes
 # Power recovery
 # ============================================================================
 
+# Cells whose outputs no path times, such as the buffers of the gate
+# copies' test enable, are left out. Their slack has no bound, and in LVT
+# the test enable of the update word's gate copies reached 0.55 ns of slew
+# at SS, over the limit of 0.32 ns.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+set untimed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {![string is double -strict $slack] || $slack > 1e6} {
+        $inst setDoNotTouch 1
+        lappend untimed $inst
+        break
+      }
+    }
+  }
+}
+puts "recover: [llength $untimed] SLVT cells with untimed outputs left out"
 recover_slvt $recover_thresholds $recover_setup_margin $recover_tolerance
+foreach inst $untimed {
+  $inst setDoNotTouch 0
+}
 
 # ============================================================================
 # Reports
