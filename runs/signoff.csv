@@ -26,6 +26,20 @@ dpd_lane_rev2,standard_cell_power_mw,20.3561
 dpd_lane_rev2,synth_cells,21961
 dpd_lane_rev2,timed_endpoints,13196
 dpd_lane_rev2,wire_length_um,100027
+dpd_lane_rev3,bench_lane_gsps,1.50015
+dpd_lane_rev3,cell_area_um2,3533.04
+dpd_lane_rev3,core_area_um2,6481.33
+dpd_lane_rev3,die_area_um2,6732.46
+dpd_lane_rev3,excepted_endpoints,0
+dpd_lane_rev3,exceptions,6
+dpd_lane_rev3,hold_slack_ns,0.008844
+dpd_lane_rev3,period_ns,0.6666
+dpd_lane_rev3,power_mw,51.3417
+dpd_lane_rev3,setup_slack_ns,0.006564
+dpd_lane_rev3,standard_cell_power_mw,22.1014
+dpd_lane_rev3,synth_cells,23843
+dpd_lane_rev3,timed_endpoints,13196
+dpd_lane_rev3,wire_length_um,101451
 dpd_top,bench_lane_gsps,1.41004
 dpd_top,bench_link_latency_cycles,15
 dpd_top,cell_area_um2,7060.22
