@@ -225,3 +225,35 @@ testbench (``dpd_lane_tb``).
        cleared its pointer.
      - ``reset_tlm`` and ``reset_ring`` runs of the top bench on revision
        2.0
+   * - G1
+     - The sample-in capture cannot close at 666.6 ps by moving the lane's
+       allowance: with release 1.0's window, three hold buffers stand on
+       each sample port and leave about -40 ps.
+     - high
+     - Both edges of each lane window come from the top's arrivals on the
+       grade's own trees, 20 ps or more apart from them, and the hold
+       edges lie under the earliest arrivals. The top's registers take
+       their clock one level above the lane tap, level with the lanes'
+       registers. The capture is shown on paper in the specification,
+       section 12.3.
+     - flat timing of both levels in both modes at SS, TT and FF with the
+       lane windows (``check-rev3``); sign-off slack of ``dpd_lane_rev3``
+       and ``dpd_top_rev3`` (record R12)
+   * - G2
+     - Port budgets scaled with the period would relax the requirements'
+       delays of the partners.
+     - high
+     - The grade keeps 250, 700 and 390 ps and the other port delays of
+       the requirements in its locked limits and its constraints.
+     - sdc check of the sign-off runs of ``dpd_lane_rev3`` and
+       ``dpd_top_rev3``
+   * - G3
+     - Editing the released constraint files would change a signed-off
+       build, and ECO 1 rests on release 1.0's database.
+     - medium
+     - The grade has constraint files, a lane timing file and flow folders
+       of its own. ``check-frozen`` compares every released file with a
+       committed manifest of hashes.
+     - ``make signoff`` from a clean checkout with release 1.0, revision
+       1.1 and revision 2.0 at their recorded figures (record R12,
+       section 2); ``check-frozen`` and its bad inputs

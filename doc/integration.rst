@@ -370,3 +370,108 @@ from typical views that charge a fixed energy per clock edge. In the
 chip's own workload the gates open in the share of cycles that the chip
 accesses each RAM and register group, which the duty table of record R11
 gives for the benches' workloads.
+
+11 Revision 3.0
+===============
+
+Revision 3.0 is the 1.5 GHz grade of revision 2.0 (section 12 of the
+specification): clk_dsp at 666.6 ps and each ``soutL_clk`` at 1333.2 ps.
+Its ports, register map, ID and pins are those of revision 2.0, and every
+port behaves alike in cycles. ``make handoff-rev3`` builds its views, and
+``make handoff`` builds them beside those of the earlier revisions. The
+views are listed in the following table.
+
+==================================================  ====================================================
+File                                                Content
+==================================================  ====================================================
+``build/dpd_top_rev3/final.gds``                    layout with the lane GDS of revision 3.0 merged, the
+                                                    kernel banks and schedule RAMs empty as before
+``build/dpd_top_rev3/final.def``, ``final.v``,      routed layout, netlist with ``dpd_lane`` instances,
+``final.spef``                                      parasitics for all three corners
+``build/dpd_top_rev3/dpd_top.lef``                  abstract of the top
+``build/dpd_top_rev3/dpd_top_CORNER.lib``           timing view per corner, each written in a session
+                                                    of its own
+``build/dpd_lane_rev3/final.gds``, ``final.v``,     layout, netlist and parasitics of the lane
+``final.spef``
+``build/dpd_lane_rev3/dpd_lane.lef``,               abstract and timing views of the lane, one session
+``dpd_lane_CORNER.lib``                             a corner
+``build/checks/rev3/hold/``                         hold-fix buffers of both levels by cause
+==================================================  ====================================================
+
+The grade's constraints are files of their own, listed in the following
+table. The released files of release 1.0 to revision 2.0 are unchanged.
+
+==========================================  ==================================================
+File                                        Content
+==========================================  ==================================================
+``constraints/dpd_top_rev3.func.sdc``       clk_dsp 666.6 ps, each clk_link 1333.2 ps; the port
+                                            delays of the requirements; crossings held to one
+                                            clk_dsp period of 666.6 ps
+``constraints/dpd_top_rev3.shift.sdc``      scan shift, as revision 2.0's
+``constraints/dpd_lane_rev3.func.sdc``,     the lane's clocks and the input windows set from the
+``signoff/dpd_lane_rev3.timing.toml``       top's arrivals (specification, section 12.3)
+``constraints/dpd_lane_rev3.shift.sdc``,    the lane's scan shift and the clocks of its timing
+``constraints/dpd_lane_rev3.views.sdc``     views
+==========================================  ==================================================
+
+The chip must run clk_dsp at no more than 1.5 GHz with the same port
+delays as before. The lane's windows assume the top's trees of this
+grade, so a lane of revision 3.0 must not be placed in a top of another
+revision. The sample outputs have their hold edge at the forwarded clock
+inside the lane, and the top repairs hold on its own routes to the ports.
+
+The figures of revision 3.0 come from sign-off runs 93 and 99 and the
+project's checks of the same build (``make check-rev3``, written to
+``build/checks/rev3``). Run 99 failed its electrical check on the slew of
+12 test enable pins of the top's clock gates, so the top of revision 3.0
+is not yet signed off (record R12, section 6). They are listed in the following table beside
+those of revision 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - Figure
+     - Limit
+     - Revision 2.0
+     - Revision 3.0
+   * - clk_dsp port to top registers, SS
+     - at most 380 ps
+     - 330.9 ps
+     - 275.1 ps; 295.0 ps with the RAM clock pins
+   * - Top skew of clk_dsp, SS
+     - at most 60 ps
+     - 39.3 ps; 54.1 ps with the RAM clock pins
+     - 35.4 ps; 55.3 ps with the RAM clock pins
+   * - Lane clock pins, SS
+     - at most 190 ps
+     - mean 109.4 ps, spread 6.3 ps
+     - mean 107.6 ps, spread 3.6 ps
+   * - Static drop VDD, top and sum
+     - 2%, 3%
+     - 1.39%, 1.90%
+     - 1.50%, 2.04%
+   * - Static drop VSS, top and sum
+     - 2%, 3%
+     - 1.18%, 1.67%
+     - 1.27%, 1.79%
+   * - Power of the lane (E)
+     - (goal 52.1 mW)
+     - 47.85 mW
+     - 51.34 mW
+   * - Power of the top, lanes included (E)
+     - (goal 532 mW)
+     - 465.02 mW
+     - 496.29 mW
+   * - Standard cells of the top
+     - (goal 27.7 mW)
+     - 20.83 mW
+     - 20.41 mW
+   * - Hold-fix buffers of the top
+     - below 7%
+     - 1.39%
+     - 1.22%
+   * - Top scan chains
+     - within 1 flop
+     - 484 to 485
+     - 484 to 485 flops

@@ -56,6 +56,19 @@ Chains 0 to 15 of ``scan_in`` and ``scan_out`` belong to the top's own
 logic, and chains 16+8L to 23+8L to lane L. In the functional mode
 ``scan_mode`` and ``scan_en`` are held low.
 
+The clock rates above are those of release 1.0 to revision 2.0, for
+1.41 GS/s per lane. Revision 3.0 is a faster grade with the same ports,
+registers and behaviour in cycles, listed in the following table. The
+other clocks and every port delay are unchanged.
+
+=============  ===========================  =========================
+Clock          Release 1.0 to revision 2.0  Revision 3.0
+=============  ===========================  =========================
+``clk_dsp``    1.41 GHz (709.2 ps)          1.50 GHz (666.6 ps)
+``soutL_clk``  705 MHz                      750 MHz
+Sample rate    1.41 GS/s per lane           1.50 GS/s per lane
+=============  ===========================  =========================
+
 3 Sample path
 =============
 

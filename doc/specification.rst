@@ -768,6 +768,8 @@ Revision  ID          Change                                          Layout
                                                                       added by script (section 9)
 2.0       0x44500002  clock gates of RAMs and register groups         both levels built again by the flow
                       (section 11)                                    on the floorplans of 1.0
+3.0       0x44500002  clk_dsp of 666.6 ps, 1.5 GS/s per lane          both levels built again by the flow
+                      (section 12)                                    on the floorplans of 1.0
 ========  ==========  ==============================================  ==================================
 
 9 Functional ECO 1
@@ -1245,3 +1247,121 @@ so it takes a blend weight gate that loses its reset term as equivalent,
 and only the four-state run catches that fault. Every gate-enable mutant
 of the draws of seeds 1 to 3 is listed with its verdict in record R11,
 section 5.
+
+12 Revision 3.0
+===============
+
+12.1 Clocks and rate
+--------------------
+
+Revision 3.0 is the 1.5 GHz grade of revision 2.0. Its function, ports,
+register map, ID 0x44500002, memories, outlines and lane pins are those of
+revision 2.0, and every port keeps its timing in cycles, so the link
+latency stays 15 clk_dsp cycles in every lane. Its clocks are listed in the
+following table.
+
+==============================  ==================  ==================
+Clock                           Revision 2.0        Revision 3.0
+==============================  ==================  ==================
+clk_dsp                         709.2 ps            666.6 ps
+clk_link and ``soutL_clk``      1418.4 ps           1333.2 ps
+clk_tlm, clk_ring, clk_scan     2560 ps, 10 ns,     unchanged
+                                10 ns
+==============================  ==================  ==================
+
+The port delays of the requirements (sample in 250 ps, sample out 700 ps,
+SYSREF 390 ps, telemetry 1.28 ns, ring 4 ns, scan 3 ns) are the partners'
+own delays and stay as they are, so SYSREF keeps 276.6 ps and sample out
+613.2 ps of their periods. The grade's constraints are files of their own
+(``constraints/dpd_lane_rev3.*.sdc``, ``constraints/dpd_top_rev3.*.sdc``),
+and those of the earlier revisions are unchanged.
+
+12.2 Timing plan and RTL
+------------------------
+
+Revision 2.0's netlists were first laid out at 666.6 ps through the clock
+tree, with scan, gates, derates and uncertainty in (``make rev3-probe``).
+On the lane the worst paths after repair were the complex multipliers'
+partial products and the blend (+24.9 ps and up). On the top they were
+the sample outputs of the lanes in the east, at -37.7 ps, which the lane's
+sample output hold buffers caused, and the store's read crossbar followed
+at +34.5 ps. No path needed logic moved between register stages, so the
+RTL of revision 3.0 is that of revision 2.0. Its patch (``rev3/rtl.patch``)
+sets only the clock period and the constraints in the design descriptions.
+
+12.3 Lane windows
+-----------------
+
+The lane's input windows are set from the data arrivals that the top
+delivers to the lane pins, counted from the mean clk_dsp edge of each
+lane's registers on routed layouts of the grade (flat timing of both
+levels, ``make check-rev3``). They are listed in the following table with
+the spread of the arrivals over the top's trial layouts, and each edge
+keeps 20 ps or more from every arrival seen. The hold edges lie under the
+earliest arrivals, so that no port takes hold buffers in functional mode.
+
+==============================  =====================================  ===============
+Lane inputs                     Earliest (FF) and latest (SS) arrival  Window
+==============================  =====================================  ===============
+``sin_*``, ``scan_in*``         10.4 to 15.6 ps, 397.2 to 406.8 ps     -10 to 430 ps
+``fch_*``, ``kctl_*``,          37.3 to 46.9 ps, 306.6 to 329.2 ps     10 to 360 ps
+``sysref``
+``rst_dsp_n``                   79.5 to 120.2 ps, 398.9 to 453.0 ps    50 to 480 ps
+==============================  =====================================  ===============
+
+The capture of the samples closes at SS as follows. The setup edge of
+the window is 430 ps after the mean edge. The longest lane path is
+``sin_tvalid``, which clears every sample flop of an empty slot: the
+input buffer, the valid gate and its buffer, two gates and two small
+delay cells that the scan shift's hold window asks for, 161.4 ps in all.
+The capture flop's setup takes 22.4 ps and the uncertainty 20 ps, and the
+flop is clocked 25.4 ps before the lane's mean edge, within the sign-off
+command's 30 ps of port-register spread. Together that is 659.2 ps of the
+666.6 ps period, so the capture keeps 7.4 ps, as the routed lane shows
+(7.5 ps). The data ports of the samples keep 10.9 ps or more.
+
+The sample outputs count from the forwarded clock at ``sout_clk``. The
+lane delivers them 50 ps earlier than in release 1.0 (800 ps of the
+1333.2 ps link period less the requirements' 700 ps leaves the top 100 ps
+for its wires), and their hold edge is the forwarded edge itself, because
+the top repairs hold on its own routes. The 50 ps of hold that release 1.0
+kept there cost each output three hold buffers, about 140 ps at SS, and
+put the top's sample outputs of lanes 4 and 5 37.7 ps late.
+
+12.4 Layout
+-----------
+
+Both levels are laid out again from synthesis at 666.6 ps on the
+floorplans of release 1.0, and the lane keeps every pin of release 1.0's
+abstract (``make rev3-pins``). The flows of the grade differ from revision
+2.0's as follows.
+
+* The top's registers take their clock one tree level above the lane tap
+  nearest the root multiplexer. With the gated branches, the tap itself
+  put them about 50 ps after the lanes' registers, and every sample
+  reached the lanes that much later.
+* The bank output gates and their copies, whose registers were the top's
+  latest, take a tree buffer as the RAM gates do: the buffer within
+  150 um whose arrival plus 45 ps comes nearest the registers' mean, each
+  um counting as 0.2 ps against it.
+* Repair on global routes buys SLVT cells against estimates that read the
+  clock nets 40 to 50 ps later than extraction. Once the routed repair is
+  done, each SLVT cell whose output has more setup slack than a round's
+  threshold goes to LVT, whose cells have the same footprint and pins, and
+  the swapped cells of any path left under the margin go back.
+* The lane's clock tree takes leaves of up to 64 registers. The default
+  took 90 buffers where revision 2.0 had 61.
+
+12.5 Tests
+----------
+
+The benches of revision 2.0 are unchanged and run at 666.6 ps, with the
+gate monitors, the proofs and ECO 1's overlap monitor (``make rev3-gates``,
+``formal-lane-rev3``, ``formal-top-rev3``). At 666.6 ps the top bench's
+ring reads fall 120.01 clk_dsp cycles apart, a whole number of the update
+engine's six-cycle report loop, so the ring and update runs never reach
+the two overlaps that ECO 1's monitor counts (``rev3-overlaps``). The
+bench is locked, so this stands as a listed miss, and ``make
+rev3-overlaps-miss`` fails if either run changes. The mutant draws of
+seeds 1 to 3 catch at least as many mutants as revision 2.0's at both
+levels, with the same survivors and the same proofs, as record R12 lists.

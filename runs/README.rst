@@ -176,3 +176,36 @@ Run   Level          Checks                    WNS (ps)    Hold (ps)  Power mW  
 
 For runs 65 to 70 the slack columns give the mutants caught of 30 and of
 20 in control logic. Run 72 failed its electrical check (trial T7).
+
+Runs 77 to 100 belong to revision 3.0 (record R12). Runs 77 to 81 are
+``make signoff`` from a clean checkout of release 2.0. They are listed in
+the following table.
+
+======  =============  ========================  ==========  =========  =========  =============  ===========
+Run     Level          Checks                    WNS (ps)    Hold (ps)  Power mW   Cell area um2  Record
+======  =============  ========================  ==========  =========  =========  =============  ===========
+77      dpd_lane       full, release 1.0         +2.6        +3.4       57.56      3,406          r12_rev3
+78      dpd_top        full, release 1.0         +21.9       +4.0       643.82     7,060          r12_rev3
+79      dpd_top_eco1   full, revision 1.1        +20.4       +4.0       643.85     7,084          r12_rev3
+80      dpd_lane_rev2  full, revision 2.0        +3.5        +0.4       47.85      3,425          r12_rev3
+81      dpd_top_rev2   full, revision 2.0        +18.9       +5.2       465.02     6,971          r12_rev3
+82      dpd_lane_rev3  full, trial L1            +20.8       +9.1       52.00      3,559          r12_rev3
+83-91   dpd_lane_rev3  slack, power, goals       +1.5 to     +8.4 to    51.34 to   .              r12_rev3
+                       (trials L2 to L6)         +17.8       +9.3       51.85
+92      dpd_lane_rev3  full, recorded, L6        +6.5        +8.8       51.34      3,533          r12_rev3
+93      dpd_lane_rev3  full, recorded, final     +6.6        +8.8       51.34      3,533          r12_rev3
+94      dpd_lane_rev3  full, release             +6.6        +8.8       51.34      3,533          r12_rev3
+95      dpd_lane_rev3  mutants, seed 2           30 of 30    20 of 20   .          .              r12_rev3
+96      dpd_lane_rev3  mutants, seed 3           29 of 30    19 of 20   .          .              r12_rev3
+97      dpd_top_rev3   mutants, seed 2           28 of 30    19 of 20   .          .              r12_rev3
+98      dpd_top_rev3   mutants, seed 3           29 of 30    20 of 20   .          .              r12_rev3
+99      dpd_top_rev3   full, recorded, final     +21.2       +5.2       496.29     6,876          r12_rev3
+100     dpd_lane_rev3  full, recorded again      +6.6        +8.8       51.34      3,533          r12_rev3
+======  =============  ========================  ==========  =========  =========  =============  ===========
+
+For runs 95 to 98 the slack columns give the mutants caught of 30 and of
+20 in control logic. The power of run 82 is over the goal of
+``dpd_lane_rev3`` for its standard cells (22.76 mW against 22.3 mW). Run
+99 failed its electrical check (slew at 12 test enable pins), and its
+figures were not kept in ``signoff.csv``.
+
