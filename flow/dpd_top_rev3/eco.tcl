@@ -25,9 +25,8 @@ name_routed_hold_buffers {func shift} $build_dir/reports/hold.passes
 # ============================================================================
 
 # Cells whose outputs no path times, such as the buffers of the gate
-# copies' test enable, are left out. Their slack has no bound, and in LVT
-# the test enable of the update word's gate copies reached 0.55 ns of slew
-# at SS, over the limit of 0.32 ns.
+# copies' test enables, are left out, since their slack has no bound and
+# a slower flavor could break a slew limit that no later repair watches.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 set untimed {}
 foreach inst [[ord::get_db_block] getInsts] {
