@@ -67,13 +67,13 @@ set dsp [at_mean_arrival clk_dsp]
 # Sample input (clk_dsp)
 # ============================================================================
 
-# Both edges follow the top's sample arrivals at the lane pins, measured
-# from the lane registers' mean edge on routed trial layouts of this
-# grade: 10.4 to 15.6 ps at the earliest (FF) and 397.2 to 406.8 ps at the
-# latest (SS). Each edge keeps 20 ps or more from them.
+# Both edges follow the top's designed clock arrivals (specification,
+# section 12.4). The samples reach the lane pins from about 10 ps (FF) to
+# about 375 ps (SS) after the lane registers' mean edge, and each edge keeps
+# 20 ps or more from them.
 set sample_in [get_ports {sin_tvalid sin_tdata[*] sin_tuser[*]}]
 set_input_delay  {*}$dsp -max 430 $sample_in
-set_input_delay  {*}$dsp -min -10 $sample_in
+set_input_delay  {*}$dsp -min -15 $sample_in
 
 set_output_delay {*}$dsp -max 410 [get_ports sin_tready]
 set_output_delay {*}$dsp -min   0 [get_ports sin_tready]
@@ -82,14 +82,16 @@ set_output_delay {*}$dsp -min   0 [get_ports sin_tready]
 # Kernel fetch, control and status (clk_dsp)
 # ============================================================================
 
-# The top's spine registers launch about as early as the lane's own. On the
-# same trials their data reach the lane pins 37.3 to 46.9 ps (FF) and 306.6
-# to 329.2 ps (SS) after the lane's mean edge, and the synchronized reset
-# 79.5 to 120.2 ps and 398.9 to 453.0 ps. Each edge keeps 25 ps or more
-# from them.
-set spine_in [get_ports {fch_* kctl_* sysref}]
+# The spine data reach the lane pins from about 40 ps (FF) to about 300 ps
+# (SS) after the lane registers' mean edge, the kernel controls up to about
+# 395 ps, since they cross the core from the sequencers, and the
+# synchronized reset from about 75 ps to about 440 ps. Each edge keeps 20 ps
+# or more from them.
+set spine_in [get_ports {fch_* sysref}]
 set_input_delay  {*}$dsp -max 360 $spine_in
 set_input_delay  {*}$dsp -min  10 $spine_in
+set_input_delay  {*}$dsp -max 420 [get_ports kctl_*]
+set_input_delay  {*}$dsp -min  10 [get_ports kctl_*]
 set_input_delay  {*}$dsp -max 480 [get_ports rst_dsp_n]
 set_input_delay  {*}$dsp -min  50 [get_ports rst_dsp_n]
 
@@ -116,7 +118,7 @@ set_output_delay -clock clk_link_out -min   0 $sample_out
 # clk_scan is idle in functional mode, so the chain ends are timed as the
 # sample ports beside them.
 set_input_delay  {*}$dsp -max 430 [get_ports scan_in[*]]
-set_input_delay  {*}$dsp -min -10 [get_ports scan_in[*]]
+set_input_delay  {*}$dsp -min -15 [get_ports scan_in[*]]
 
 set_output_delay {*}$dsp -max 410 [get_ports scan_out[*]]
 set_output_delay {*}$dsp -min   0 [get_ports scan_out[*]]

@@ -17,10 +17,10 @@ sdc  = ["constraints/dpd_lane_rev3.shift.sdc"]
 # ============================================================================
 # Port budgets
 # ============================================================================
-# The lane's input windows follow the top's data arrivals at the lane pins,
-# measured from the lane registers' mean edge on the routed levels, with a
-# margin on both sides. Their hold edges sit under the earliest arrivals, so
-# that the ports need no hold buffers.
+# The lane's input windows follow the top's data arrivals at the lane pins
+# on the top's designed clock arrivals, measured from the lane registers'
+# mean edge, with 20 ps or more on both sides. Their hold edges sit under
+# the earliest arrivals, so that the ports need no hold buffers.
 
 # The top's port cells drive the lane pins.
 [[timing.port]]
@@ -28,13 +28,13 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Samples arrive 10.4 ps (FF) to 406.8 ps (SS) after the mean edge.
-# sin_tready gets the top's 250 ps, 50 ps for the reset gate and the port
+# Samples arrive from about 10 ps (FF) to about 375 ps (SS) after the mean
+# edge. sin_tready gets the top's 250 ps, 50 ps for the reset gate and the port
 # buffer, and 110 ps for the top's wires and registers.
 [[timing.port]]
 name      = ["sin_*"]
 modes     = ["func"]
-input_ns  = [-0.01, 0.43]
+input_ns  = [-0.015, 0.43]
 output_ns = [0.0, 0.41]
 
 # clk_scan is idle in functional mode, so the chain ends are held to the
@@ -42,7 +42,7 @@ output_ns = [0.0, 0.41]
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [-0.01, 0.43]
+input_ns  = [-0.015, 0.43]
 output_ns = [0.0, 0.41]
 
 # Sample output counts from the forwarded sout_clk. It gets the top's 700 ps
@@ -55,14 +55,22 @@ output_ns = [0.0, 0.80]
 against   = "pin"
 
 # The spine interfaces are registered at both ends, and their data arrive
-# 37.3 ps (FF) to 329.2 ps (SS) after the mean edge.
+# from about 40 ps (FF) to about 300 ps (SS) after the mean edge. The
+# kernel controls cross the core from the sequencers and arrive up to
+# about 395 ps.
 [[timing.port]]
-name     = ["fch_*", "kctl_*", "sysref"]
+name     = ["fch_*", "sysref"]
 modes    = ["func"]
 input_ns = [0.01, 0.36]
 
+[[timing.port]]
+name     = ["kctl_*"]
+modes    = ["func"]
+input_ns = [0.01, 0.42]
+
 # The synchronized reset fans out from one top register to all eight lanes
-# and arrives 79.5 ps (FF) to 453.0 ps (SS) after the mean edge. The lane
+# and arrives from about 75 ps (FF) to about 440 ps (SS) after the mean
+# edge. The lane
 # registers it once at its pin.
 [[timing.port]]
 name     = ["rst_dsp_n"]

@@ -46,4 +46,11 @@ $(REV3_LANE)/dpd_lane_%.lib: $(REV3_LANE)/final.odb $(call rev3_scripts,dpd_lane
 
 .PHONY: layout-lane-rev3 lane-final-rev3
 layout-lane-rev3: $(REV3_LANE)/place.odb
-lane-final-rev3: $(REV3_LANE)/final.gds $(REV3_LANE_VIEWS)
+lane-final-rev3: $(REV3_LANE)/final.gds $(REV3_LANE_VIEWS) $(REV3_LANE)/insertion.txt
+
+# Mean clk_dsp insertion at each corner, which the top's lane windows count
+# from
+$(REV3_LANE)/insertion.txt: $(REV3_LANE)/final.odb flow/dpd_lane_rev3/insertion.tcl $(call rev3_settings,dpd_lane)
+	@$(REV3_LAYOUT_ENV_dpd_lane) $(PNR_RUN) flow/dpd_lane_rev3/insertion.tcl > $(REV3_LANE)/insertion.log 2>&1 \
+	  || { tail -20 $(REV3_LANE)/insertion.log; exit 1; }
+	@grep -h '^insertion:' $(REV3_LANE)/insertion.log
