@@ -112,7 +112,7 @@ rev3_own_script  = $(wildcard flow/$(1)_rev3/$(2).tcl)
 rev3_base_script = $(or $(wildcard flow/$(1)_rev2/$(2).tcl),flow/$(1)/$(2).tcl)
 rev3_script      = $(or $(call rev3_own_script,$(1),$(2)),flow/$(1)_rev3/inherited.tcl)
 rev3_script_env  = $(if $(call rev3_own_script,$(1),$(2)),,LAYOUT_STAGE_SCRIPT=$(call rev3_base_script,$(1),$(2)))
-rev3_settings    = flow/$(1)_rev3/setup.tcl flow/dpd_lane_rev3/recover.tcl $(wildcard flow/$(1)_rev2/setup.tcl) flow/$(1)/setup.tcl
+rev3_settings    = flow/$(1)_rev3/setup.tcl $(wildcard flow/$(1)_rev3/windows.tcl) flow/dpd_lane_rev3/recover.tcl $(wildcard flow/$(1)_rev2/setup.tcl) flow/$(1)/setup.tcl
 rev3_scripts     = $(call rev3_script,$(1),$(2)) $(if $(call rev3_own_script,$(1),$(2)),,$(call rev3_base_script,$(1),$(2)))
 
 # $(call rev3_stage,LEVEL,STAGE,INPUTS)

@@ -133,6 +133,68 @@ foreach net_name $gated_nets {
 puts "gates: $copies copies of register gates for their clusters"
 detailed_placement
 
+# ============================================================================
+# Test enables
+# ============================================================================
+
+# The copies took their gate's test enable net as they were placed, so one
+# repair buffer could drive pins across the store. Every gate's test enable
+# is taken off its net and driven from scan_mode by a tree of its own. The
+# buffers left without loads go.
+set block     [ord::get_db_block]
+set enables   {}
+set old_nets  {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable [iterm_named $inst SE]
+    lappend old_nets [$enable getNet]
+    lappend enables $enable
+  }
+}
+foreach enable $enables {
+  $enable disconnect
+}
+set removed 0
+set queue [lsort -unique [lmap net $old_nets { if {$net ne "NULL"} { $net getName } else { continue } }]]
+while {[llength $queue] > 0} {
+  set net   [$block findNet [lindex $queue end]]
+  set queue [lrange $queue 0 end-1]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+  set driver [net_driver $net]
+  if {[llength $loads] > 0 || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set above [[iterm_named $inst A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  if {$above ne "NULL"} {
+    lappend queue [$above getName]
+  }
+  incr removed
+}
+set region_buffer_names {}
+set enable_master [[ord::get_db] findMaster $test_enable_buffer]
+set enable_root   [buffer_region $enables $enable_master $test_enable_fanout $test_enable_span test_enable_buffer]
+$enable_root connect [port_net $test_enable_port]
+
+# The root stands at the port, and every tree net longer than a hop gets
+# repeaters. Routed, the single net from the port to a root at the loads'
+# centre read 373 ps at SS, over the 320 ps limit, where the estimate
+# before routing had passed.
+set pin_box [[lindex [[$block findBTerm $test_enable_port] getBPins] 0] getBBox]
+[$enable_root getInst] setLocation [$pin_box xMin] [$pin_box yMin]
+set tree_size [llength $region_buffer_names]
+repeat_long_tree_nets test_enable_buffer $test_enable_buffer $test_enable_hop
+puts "test enables: [llength $enables] gate pins on a tree of $tree_size buffers from $test_enable_port, $removed old buffers removed"
+detailed_placement
+
 set tree_nets [list [$port_net getName]]
 foreach mux_name $clock_muxes {
   lappend tree_nets [[output_net_of $mux_name Y] getName]
@@ -233,6 +295,76 @@ foreach {gate_clock gate_delay} $tapped_gates {
     [[$gate_clock getInst] getName] [$inst getName] $arrival $target]
 }
 
+# ============================================================================
+# Designed root arrival
+# ============================================================================
+
+# Delay buffers between the root twin and the root mux put the top
+# registers' mean arrival at the target offset from the lane clock pins'
+# mean. Everything below the mux moves with it, so the mux output stands
+# for the registers once their offset is known.
+estimate_parasitics -placement
+proc lane_pin_mean {scene} {
+  global lane_master clock_port
+  set times {}
+  foreach iterm [macro_clock_pins $lane_master $clock_port] {
+    lappend times [mean_of [edge_arrivals [get_pins [[$iterm getInst] getName]/$clock_port] $scene]]
+  }
+  return [mean_of $times]
+}
+set mux_output [get_pins $dsp_clock_mux/Y]
+set lane_mean  [lane_pin_mean $slow_scene]
+set start      [mean_of [edge_arrivals $mux_output $slow_scene]]
+set offset     [expr {[mean_of [dict values [register_arrivals clk_dsp $slow_scene]]] - $lane_mean}]
+set needed     [expr {$root_target_offset - $offset}]
+if {$needed < -$root_target_tolerance} {
+  error [format "the top registers arrive %.1f ps after the lane pins, past the target of %.1f ps" $offset $root_target_offset]
+}
+set delay_master [[ord::get_db] findMaster $root_delay_buffer]
+set delay_input  [lindex $mux_input 0]
+set added 0.0
+set count 0
+while {$needed - $added > $root_target_tolerance} {
+  if {$count == $root_delay_limit} {
+    error [format "%d delay buffers add %.1f ps of the %.1f ps needed at the root" $count $added $needed]
+  }
+  set delay     [odb::dbInst_create $block $delay_master root_delay_$count]
+  set delay_net [odb::dbNet_create $block root_delay_${count}_net]
+  $delay_net setSigType CLOCK
+  set feed [$delay_input getNet]
+  $delay_input disconnect
+  [iterm_named $delay A] connect $feed
+  [iterm_named $delay Y] connect $delay_net
+  $delay_input connect $delay_net
+  $delay setLocation $mux_x $mux_y
+  $delay setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set last  $added
+  set added [expr {[mean_of [edge_arrivals $mux_output $slow_scene]] - $start}]
+  incr count
+
+  # A buffer that overshoots by more than the shortfall before it goes.
+  if {$added - $needed > $needed - $last} {
+    $delay_input disconnect
+    $delay_input connect $feed
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+    estimate_parasitics -placement
+    set added [expr {[mean_of [edge_arrivals $mux_output $slow_scene]] - $start}]
+    incr count -1
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set offset [expr {[mean_of [dict values [register_arrivals clk_dsp $slow_scene]]] - [lane_pin_mean $slow_scene]}]
+puts [format "clock: %d root delay buffers add %.1f ps; top registers %.1f ps after the lane pins, target %.1f ps" \
+  $count $added $offset $root_target_offset]
+if {abs($offset - $root_target_offset) > 2 * $root_target_tolerance} {
+  error [format "the top registers arrive %.1f ps after the lane pins, %.1f ps from the target" \
+    $offset [expr {$offset - $root_target_offset}]]
+}
+
 # clk_scan reaches the root muxes and every lane's scan clock pin, and is
 # a clock in shift alone.
 set scan_clock_net [[$block findBTerm $scan_clock_port] getNet]
@@ -288,7 +420,16 @@ while {[llength $queue] > 0} {
 read_modes_behind_tree [list func $sdc_file shift $shift_sdc_file]
 set_mode func
 estimate_parasitics -placement
+
+# The electrical repair runs with the test inputs free, so that the nets
+# that they hold constant in both modes are repaired like any other.
+foreach port $test_input_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
+foreach port $test_input_ports {
+  set_case_analysis 0 [get_ports $port]
+}
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 remove_unnamed_hold_buffers
 detailed_placement
@@ -298,6 +439,8 @@ detailed_placement
 # ============================================================================
 
 set_mode func
+estimate_parasitics -placement
+check_stage_limits clock late
 report_stage
 report_timing_summary
 stage_save

@@ -54,6 +54,7 @@ foreach inst $untimed {
 # Reports
 # ============================================================================
 
+check_stage_limits eco
 report_stage
 report_timing_summary
 stage_save

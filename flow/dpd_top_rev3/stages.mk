@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 REV3_TOP       := $(REV3_LAYOUT_dpd_top)
-REV3_LAYOUT_INPUTS_dpd_top = constraints/dpd_top_rev3.func.sdc constraints/dpd_top_rev3.shift.sdc $(REV3_LANE_VIEWS)
+REV3_LAYOUT_INPUTS_dpd_top = constraints/dpd_top_rev3.func.sdc constraints/dpd_top_rev3.shift.sdc $(REV3_LANE_VIEWS) \
+                             $(REV3_LANE)/insertion.txt signoff/dpd_lane_rev3.timing.toml
 
 $(eval $(call rev3_stage,dpd_top,floorplan,$(REV3_SYNTH)/dpd_top/synth.v))
 $(eval $(call rev3_stage,dpd_top,pdn,$(REV3_TOP)/floorplan.odb))
@@ -65,3 +66,18 @@ handoff-rev3: lane-final-rev3 $(REV3_TOP)/final.gds $(REV3_TOP_VIEWS)
 	@$(MAKE) --no-print-directory check-rev3 CHECK_REV3_TARGETS=check-hold
 	@echo "handoff: GDS, LEF, Liberty, netlist and SPEF of revision 3.0 in $(REV3_LANE) and $(REV3_TOP)"
 	@echo "handoff: hold-fix buffers of revision 3.0 by cause in $(CHECK_REV3_DIR)/hold"
+
+# ============================================================================
+# Bad inputs of the top's window and electrical reports
+# ============================================================================
+
+.PHONY: rev3-limits-scripts
+rev3-limits-scripts: $(REV3_TOP)/final.odb
+	@rm -rf $(REV3_TOP)/cases
+	@mkdir -p $(REV3_TOP)/cases
+	@$(REV3_LAYOUT_ENV_dpd_top) LIMITS_CASES_DIR=$(CURDIR)/$(REV3_TOP)/cases $(PNR_RUN) flow/dpd_top_rev3/limits_cases.tcl \
+	  > $(REV3_TOP)/cases/cases.log 2>&1; status=$$?; \
+	grep -h '^limits_cases:' $(REV3_TOP)/cases/cases.log; \
+	test $$status -eq 0 && test $$(grep -c 'fails as expected' $(REV3_TOP)/cases/cases.log) -eq 3 \
+	  || { echo "rev3-limits-scripts: a report passed a bad input or did not run ($(REV3_TOP)/cases/cases.log)"; exit 1; }
+	@echo "rev3-limits-scripts: the window and electrical reports failed on every bad input"
