@@ -203,38 +203,103 @@ check-scripts: FORCE
 # ============================================================================
 # Full sign-off
 # ============================================================================
-# Every level is rebuilt to GDS, lane first, each in a make call of its own
-# so that the top's synthesis finds the lane's views; functional ECO 1
-# follows on the released top, and revisions 2.0 and 3.0 after both. The
-# levels, the ECO and the revisions are then judged one run at a time.
+# Every configuration is rebuilt in one make, so that builds run side by
+# side as far as their inputs allow and no two makes walk the same content
+# stamps. The lanes of revisions 2.0 and 3.0 take their pins from release
+# 1.0's lane, and ECO 1 starts from the released top.
 SIGNOFF_CONFIGS := $(LEVELS) dpd_top_eco1 dpd_lane_rev2 dpd_top_rev2 dpd_lane_rev3 dpd_top_rev3
+SIGNOFF_CHECKS  := check check-eco check-rev2 check-rev3 check-frozen
+SIGNOFF_LOGS    := $(BUILD)/signoff-checks
 FLOW_SIGNOFF_TARGETS_eco1 ?=
 FLOW_SIGNOFF_TARGETS_rev2 ?=
 FLOW_SIGNOFF_TARGETS_rev3 ?=
 
+# One sign-off run of SIGNOFF_CORES threads beside two layout stages of four
+SIGNOFF_JOBS    := 3
+
+# A top's sign-off run may take most of the machine's memory, so the runs
+# go one at a time by default, lanes first and the grade first of each
+# kind. Runs with --record all write runs/signoff.csv and never overlap.
+SIGNOFF_AT_ONCE ?= 1
+signoff_at_once  = $(if $(filter --record,$(SIGNOFF_FLAGS)),1,$(SIGNOFF_AT_ONCE))
+SIGNOFF_ORDER   := dpd_lane dpd_lane_rev3 dpd_lane_rev2 dpd_top_rev3 dpd_top dpd_top_eco1 dpd_top_rev2
+SIGNOFF_TOPS    := $(filter dpd_top%,$(SIGNOFF_ORDER))
+
+# Files that each run reads
+SIGNOFF_BUILD_dpd_lane      = $(SYNTH_DIR)/dpd_lane/synth.v $(FLOW_SIGNOFF_TARGETS_dpd_lane)
+SIGNOFF_BUILD_dpd_top       = $(SYNTH_DIR)/dpd_top/synth.v $(FLOW_SIGNOFF_TARGETS_dpd_top)
+SIGNOFF_BUILD_dpd_top_eco1  = $(ECO1_SYNTH_DIR)/synth.v $(FLOW_SIGNOFF_TARGETS_eco1)
+SIGNOFF_BUILD_dpd_lane_rev2 = $(filter-out $(REV2_LAYOUT_dpd_top)/%,$(FLOW_SIGNOFF_TARGETS_rev2))
+SIGNOFF_BUILD_dpd_top_rev2  = $(FLOW_SIGNOFF_TARGETS_rev2)
+SIGNOFF_BUILD_dpd_lane_rev3 = $(filter-out $(REV3_LAYOUT_dpd_top)/%,$(FLOW_SIGNOFF_TARGETS_rev3))
+SIGNOFF_BUILD_dpd_top_rev3  = $(FLOW_SIGNOFF_TARGETS_rev3)
+SIGNOFF_BUILDS              = $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_BUILD_$(config)))
+signoff_missing             = $(strip $(foreach name,dpd_lane dpd_top eco1 rev2 rev3,$(if $(FLOW_SIGNOFF_TARGETS_$(name)),,$(name))))
+
+# ----------------------------------------------------------------------------
+# Order of the runs
+# ----------------------------------------------------------------------------
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-run-$(config): $(SIGNOFF_BUILD_$(config))))
+
+# A top's run reads its lane's report. It starts once every layout is
+# built, so that no layout shares the machine with it.
+signoff-run-dpd_top signoff-run-dpd_top_eco1: signoff-run-dpd_lane
+signoff-run-dpd_top_rev2: signoff-run-dpd_lane_rev2
+signoff-run-dpd_top_rev3: signoff-run-dpd_lane_rev3
+$(addprefix signoff-run-,$(SIGNOFF_TOPS)): | $(SIGNOFF_BUILDS)
+
+# Each run waits for the one that many places before it in the order.
+signoff_window :=
+define signoff_after
+$(if $(word $(signoff_at_once),$(signoff_window)),signoff-run-$(1): | signoff-run-$(firstword $(signoff_window)))
+signoff_window := $(wordlist $(if $(word $(signoff_at_once),$(signoff_window)),2,1),$(signoff_at_once),$(signoff_window)) $(1)
+endef
+$(foreach config,$(SIGNOFF_ORDER),$(eval $(call signoff_after,$(config))))
+
+# The project's checks follow the last run.
+$(addprefix signoff-check-,$(SIGNOFF_CHECKS)): | $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
+# ----------------------------------------------------------------------------
+# Runs and checks
+# ----------------------------------------------------------------------------
+.PHONY: signoff-all
+signoff-all: $(addprefix signoff-run-,$(SIGNOFF_ORDER)) $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+
+# The grade being released is judged against the release bars, unless the
+# runs record their figures.
+SIGNOFF_RELEASE ?= dpd_lane_rev3 dpd_top_rev3
+signoff_flags    = $(SIGNOFF_FLAGS) $(if $(filter $(1),$(SIGNOFF_RELEASE)),$(if $(filter --record --release,$(SIGNOFF_FLAGS)),,--release))
+
+signoff-run-%: FORCE
+	@echo "signoff: $* started"
+	@$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(call signoff_flags,$*) > $(BUILD)/signoff-$*.log 2>&1 || true
+	@echo "signoff: $* ended, $$(tail -1 $(BUILD)/signoff-$*.log)"
+
+signoff-check-%: FORCE
+	@mkdir -p $(SIGNOFF_LOGS)
+	@if $(MAKE) --no-print-directory $* > $(SIGNOFF_LOGS)/$*.log 2>&1; then echo passed; else echo FAILED; fi \
+	  > $(SIGNOFF_LOGS)/$*.result
+	@echo "signoff: $* $$(cat $(SIGNOFF_LOGS)/$*.result)"
+
+# The reports follow in the order of the configurations, and the whole
+# fails unless every run ends in SIGNOFF PASS and every check passes.
 signoff:
-	@for level in $(LEVELS); do \
-	  targets="$(FLOW_SIGNOFF_TARGETS_dpd_lane)"; \
-	  test $$level = dpd_top && targets="$(FLOW_SIGNOFF_TARGETS_dpd_top)"; \
-	  test -n "$$targets" || { echo "signoff: the flow defines no layout targets for $$level"; exit 1; }; \
-	  $(MAKE) $(SYNTH_DIR)/$$level/synth.v $$targets; \
-	done
-	@test -n "$(FLOW_SIGNOFF_TARGETS_eco1)" || { echo "signoff: the flow defines no layout targets for ECO 1"; exit 1; }
-	@$(MAKE) $(ECO1_SYNTH_DIR)/synth.v $(FLOW_SIGNOFF_TARGETS_eco1)
-	@test -n "$(FLOW_SIGNOFF_TARGETS_rev2)" || { echo "signoff: the flow defines no layout targets for revision 2.0"; exit 1; }
-	@$(MAKE) $(FLOW_SIGNOFF_TARGETS_rev2)
-	@test -n "$(FLOW_SIGNOFF_TARGETS_rev3)" || { echo "signoff: the flow defines no layout targets for revision 3.0"; exit 1; }
-	@$(MAKE) $(FLOW_SIGNOFF_TARGETS_rev3)
-	@failed=0; \
+	@test -z "$(signoff_missing)" || { echo "signoff: the flow defines no layout targets for $(signoff_missing)"; exit 1; }
+	@rm -rf $(SIGNOFF_LOGS) $(foreach config,$(SIGNOFF_CONFIGS),$(BUILD)/signoff-$(config).log)
+	@start=$$(date +%s); \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) --no-print-directory signoff-all || true; \
+	failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-$$config.log || true; \
-	  tail -1 $(BUILD)/signoff-$$config.log | grep -q '^SIGNOFF PASS' || failed=1; \
+	  echo "=== signoff: $$config"; \
+	  cat $(BUILD)/signoff-$$config.log 2>/dev/null || echo "signoff: $$config did not run"; \
+	  tail -1 $(BUILD)/signoff-$$config.log 2>/dev/null | grep -q '^SIGNOFF PASS' || failed=1; \
 	done; \
-	$(MAKE) check || failed=1; \
-	$(MAKE) check-eco || failed=1; \
-	$(MAKE) check-rev2 || failed=1; \
-	$(MAKE) check-rev3 || failed=1; \
-	$(MAKE) check-frozen || failed=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "=== signoff: $$check"; \
+	  cat $(SIGNOFF_LOGS)/$$check.log 2>/dev/null || echo "signoff: $$check did not run"; \
+	  grep -qx passed $(SIGNOFF_LOGS)/$$check.result 2>/dev/null || failed=1; \
+	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s in all"; \
 	exit $$failed
 
 # Unit tests of the bit-exact reference model
@@ -246,40 +311,121 @@ model:
 # ============================================================================
 CI_DIR         := $(BUILD)/ci
 
-# Steps side by side, each of at most four threads
-CI_JOBS        := 4
-
 # Steps in the order of the report
-CI_STEPS       := model $(addprefix bench-,$(LEVELS)) synth lane-final layout-top ci-flow \
-                  $(addprefix early-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) $(CHECK_TARGETS) ci-floorplan \
-                  eco-src eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts \
-                  eco-overlap-scripts eco-bench eco-layout power-scripts \
-                  formal-lane formal-lane-scripts formal-top formal-top-scripts \
-                  rev2-src $(addprefix rev2-bench-,$(LEVELS)) rev2-gates rev2-gates-scripts rev2-gates-mutants \
-                  rev2-overlaps rev2-overlaps-scripts formal-lane-rev2 formal-lane-rev2-scripts \
-                  formal-top-rev2 formal-top-rev2-scripts lane-final-rev2 rev2-pins rev2-pins-scripts rev2-gate-duty-scripts \
-                  layout-top-rev2 check-frozen check-frozen-scripts \
+CI_STEPS       := model $(addprefix bench-,$(LEVELS)) check-scripts flow-slack-scripts check-hold-scripts \
+                  check-eco-scripts power-scripts eco-src eco-bench eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts \
+                  eco-overlap-scripts formal-lane formal-lane-scripts formal-top formal-top-scripts \
+                  rev2-src $(addprefix rev2-bench-,$(LEVELS)) rev2-gates rev2-gates-scripts rev2-gates-mutants rev2-overlaps rev2-overlaps-scripts \
+                  formal-lane-rev2 formal-lane-rev2-scripts formal-top-rev2 formal-top-rev2-scripts \
+                  rev2-pins-scripts rev2-gate-duty-scripts check-frozen check-frozen-scripts \
                   rev3-src $(addprefix rev3-bench-,$(LEVELS)) rev3-gates rev3-gates-scripts rev3-gates-mutants \
-                  rev3-overlaps-miss rev3-overlaps-miss-scripts formal-lane-rev3 formal-lane-rev3-scripts \
-                  formal-top-rev3 formal-top-rev3-scripts lane-final-rev3 rev3-pins layout-top-rev3
+                  rev3-overlaps-miss rev3-overlaps-miss-scripts rev3-overlaps-own rev3-overlaps-own-scripts \
+                  formal-lane-rev3 formal-lane-rev3-scripts formal-top-rev3 formal-top-rev3-scripts \
+                  ci-lane-pins lane-final-rev3 rev3-pins equiv-rev3-dpd_lane check-lane-clocks-scripts \
+                  check-scan-shift-scripts layout-top-rev3 ci-flow-rev3 equiv-rev3-dpd_top rev3-limits-scripts
 
-# The layout steps run one after another, and eco-src makes the patched
-# copy of the ECO. Every other step takes the files that they build as they
-# are (make -o), so that no two makes walk the same content stamps at once.
-CI_BUILD_STEPS := synth lane-final layout-top ci-flow eco-layout eco-src rev2-src lane-final-rev2 layout-top-rev2 \
-                  rev3-src lane-final-rev3 layout-top-rev3
-CI_BUILT       := $(foreach level,$(LEVELS),$(SYNTH_DIR)/$(level)/synth.v $(BUILD)/$(level)/place.odb \
-                    $(BUILD)/$(level)/final.odb) $(BUILD)/dpd_lane/final.gds $(LANE_VIEWS) $(ECO_DESIGN) \
-                    $(REV2_DESIGN_dpd_lane) $(REV2_DESIGN_dpd_top) $(REV2_LAYOUT_dpd_lane)/final.gds $(REV2_LANE_VIEWS) \
-                    $(REV3_DESIGN_dpd_lane) $(REV3_DESIGN_dpd_top) $(REV3_LAYOUT_dpd_lane)/final.gds $(REV3_LANE_VIEWS)
+# Left out: the layouts of the released revisions with the checks that
+# read them, whose inputs check-frozen covers
+CI_LEFT_OUT    := synth lane-final layout-top ci-flow ci-floorplan $(addprefix early-,$(LEVELS)) \
+                  $(addprefix equiv-,$(LEVELS)) $(filter-out $(CI_STEPS),$(CHECK_TARGETS)) \
+                  eco-layout lane-final-rev2 rev2-pins layout-top-rev2
 
-# Checks of the lane's layout alone, and checks of test cases alone
-CI_LANE_CHECKS := $(filter check-lane-clocks check-lane-clocks-scripts check-scan-shift-scripts check-hold-scripts,$(CHECK_TARGETS))
-CI_CASE_CHECKS := $(filter check-scripts flow-slack-scripts,$(CHECK_TARGETS))
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+# The copies of the RTL and release 1.0's lane pins come first, since most
+# steps read them. The grade's layouts then run in a make of their own,
+# beside a make of the other steps: a make that waits for a free slot holds
+# back every step that its walk has not reached yet, and the grade's top
+# must start routing as soon as it is placed.
+CI_FIRST       := ci-lane-pins eco-src rev2-src rev3-src
+CI_CHAIN       := lane-final-rev3 layout-top-rev3 ci-flow-rev3 equiv-rev3-dpd_top rev3-limits-scripts
+CI_BESIDE      := rev3-pins equiv-rev3-dpd_lane check-lane-clocks-scripts check-scan-shift-scripts rev3-overlaps-own
+CI_OTHERS      := $(filter-out $(CI_FIRST) $(CI_CHAIN) $(CI_BESIDE),$(CI_STEPS))
+CI_BENCHES     := $(foreach prefix,rev3-bench- bench- rev2-bench-,$(prefix)dpd_top) eco-bench \
+                  $(foreach prefix,rev3-bench- bench- rev2-bench-,$(prefix)dpd_lane)
+CI_LONG        := $(CI_BENCHES) formal-lane-scripts formal-lane formal-lane-rev2 formal-lane-rev3 rev3-gates
 
-.PHONY: ci-steps ci-flow-missing ci-floorplan-missing
+# ----------------------------------------------------------------------------
+# Threads
+# ----------------------------------------------------------------------------
+# The layout stages fix four threads in their settings. The chain's make
+# runs two recipes at once, a layout stage beside a step of at most three
+# threads or two of the lane's views. The other make runs five steps: the
+# benches at two threads and every other step at one. So at most
+# 4 + 3 + 4 x 2 + 1 = 16 threads run, of which the router's four keep
+# about 1.6 cores busy, and 7 while the first steps run.
+CI_FIRST_JOBS  := 4
+CI_CHAIN_JOBS  := 2
+CI_OTHER_JOBS  := 5
+CI_LAYOUTS     := ci-lane-pins lane-final-rev3 layout-top-rev3 ci-flow-rev3
+CI_LAYOUT_THREADS := SYNTH_THREADS=4 PNR_THREADS=4
+CI_BESIDE_THREADS := EQUIV_THREADS=3 CHECK_THREADS=2 SIM_THREADS=3
+CI_BENCH_THREADS  := SIGNOFF_CORES=2 SIM_THREADS=1
+CI_OTHER_THREADS  := SIGNOFF_CORES=1 SIM_THREADS=1
+ci_threads     = $(if $(filter $(1),$(CI_LAYOUTS)),$(CI_LAYOUT_THREADS),$(if $(filter $(1),$(CI_CHAIN) $(CI_BESIDE)),\
+                   $(CI_BESIDE_THREADS),$(if $(filter $(CI_BENCHES),$(1)),$(CI_BENCH_THREADS),$(CI_OTHER_THREADS))))
 
-# The layout runs as far as it goes; a step that the flow lacks fails.
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+# Each build step takes the files of the steps before it as they are
+# (make -o), and every other step takes all of them, so that no two makes
+# walk the same content stamps at once.
+CI_BUILT_FIRST := $(ECO_DESIGN) $(REV2_DESIGN_dpd_lane) $(REV2_DESIGN_dpd_top) \
+                  $(REV3_DESIGN_dpd_lane) $(REV3_DESIGN_dpd_top) $(BUILD)/dpd_lane/dpd_lane.lef
+CI_BUILT_LANE  := $(REV3_SYNTH)/dpd_lane/synth.v $(REV3_LAYOUT_dpd_lane)/final.odb \
+                  $(REV3_LAYOUT_dpd_lane)/final.gds $(REV3_LANE_VIEWS) $(REV3_LAYOUT_dpd_lane)/insertion.txt
+CI_BUILT_PLACE := $(REV3_SYNTH)/dpd_top/synth.v $(REV3_LAYOUT_dpd_top)/place.odb
+CI_BUILT       := $(CI_BUILT_FIRST) $(CI_BUILT_LANE) $(CI_BUILT_PLACE) $(REV3_LAYOUT_dpd_top)/final.odb
+CI_BUILD_STEPS := $(CI_FIRST) $(CI_LAYOUTS)
+
+CI_SETTINGS_rev3-src        := -o $(REV2_DESIGN_dpd_top)
+CI_SETTINGS_lane-final-rev3 := $(addprefix -o ,$(CI_BUILT_FIRST))
+CI_SETTINGS_layout-top-rev3 := $(addprefix -o ,$(CI_BUILT_FIRST) $(CI_BUILT_LANE))
+CI_SETTINGS_ci-flow-rev3    := $(addprefix -o ,$(CI_BUILT_FIRST) $(CI_BUILT_LANE) $(CI_BUILT_PLACE))
+
+# The lane's bad inputs are made from the grade's lane, in a folder of
+# their own.
+CI_LANE_CHECKS := $(CHECK_REV3_INPUTS) 'CHECK_LANE_CONSTRAINTS=$(CHECK_REV3_LANE_SDC)' CHECKS_DIR=$(CI_DIR)/checks
+CI_SETTINGS_check-lane-clocks-scripts := $(CI_LANE_CHECKS)
+CI_SETTINGS_check-scan-shift-scripts  := $(CI_LANE_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Steps of their own
+# ----------------------------------------------------------------------------
+.PHONY: ci-first ci-chain ci-others ci-lane-pins ci-flow-rev3 ci-flow-missing ci-floorplan-missing
+
+# The grade's lane copies its pins from release 1.0's abstract. That
+# abstract holds the outline, the pins and obstructions over the whole die,
+# which no stage after the power grid changes, so written from the power
+# grid stage it equals the one from the final layout byte for byte.
+ci-lane-pins: $(BUILD)/dpd_lane/pdn.odb
+	@rm -rf $(CI_DIR)/lane-pins
+	@mkdir -p $(CI_DIR)/lane-pins
+	@cp $(BUILD)/dpd_lane/pdn.odb $(CI_DIR)/lane-pins/final.odb
+	@LAYOUT_BUILD=$(CURDIR)/$(CI_DIR)/lane-pins $(PNR_RUN) flow/dpd_lane/abstract.tcl > $(CI_DIR)/lane-pins/abstract.log 2>&1 \
+	  || { tail -20 $(CI_DIR)/lane-pins/abstract.log; exit 1; }
+	@cmp -s $(CI_DIR)/lane-pins/dpd_lane.lef $(BUILD)/dpd_lane/dpd_lane.lef \
+	  || cp $(CI_DIR)/lane-pins/dpd_lane.lef $(BUILD)/dpd_lane/dpd_lane.lef
+	@echo "ci-lane-pins: $(BUILD)/dpd_lane/dpd_lane.lef written from the power grid stage"
+
+# The grade through routing at both levels. Routing stops on DRC
+# violations, and negative slack fails unless signoff/pending lists it.
+ci-flow-rev3: $(REV3_LAYOUT_dpd_lane)/final.odb $(REV3_LAYOUT_dpd_top)/final.odb
+	@failed=0; \
+	$(PYTHON) scripts/flow_slack.py dpd_lane_rev3 $(REV3_LAYOUT_dpd_lane)/reports/eco.slack || failed=1; \
+	$(PYTHON) scripts/flow_slack.py dpd_top_rev3 $(REV3_LAYOUT_dpd_top)/reports/final.slack || failed=1; \
+	exit $$failed
+
+# The grade's routed netlists against its RTL, each lane in the top a
+# black box with the grade lane's pins
+equiv-rev3-%: LANE_LIBERTY = $(REV3_LANE_LIBERTY)
+equiv-rev3-%: FORCE
+	@$(call equiv_run,$*,$(REV3_LAYOUT_$*)/final.v,$(REV3_SYNTH)/$*/stages,$(BUILD)/equiv/$*_rev3,$(REV3_RTL_$*))
+
+# Release 1.0's layout through routing with its routed slack, and its
+# floorplan check
 ci-flow: $(or $(FLOW_CI_TARGETS),ci-flow-missing)
 ci-flow-missing:
 	@echo "ci-flow: the flow defines no layout targets"; exit 1
@@ -288,50 +434,27 @@ ci-floorplan: $(or $(FLOORPLAN_CHECK),ci-floorplan-missing)
 ci-floorplan-missing:
 	@echo "ci-floorplan: the flow defines no floorplan check"; exit 1
 
-# Steps wait for the steps that build their inputs. The lane's steps also
-# wait for the top's placement, because make gives a freed slot to a step
-# that it has already picked, and the top's routing must not wait for one.
-ci-step-lane-final: ci-step-synth
-ci-step-layout-top: ci-step-lane-final
-ci-step-ci-flow: ci-step-layout-top
-$(addprefix ci-step-,early-dpd_top ci-floorplan early-dpd_lane equiv-dpd_lane $(CI_LANE_CHECKS)): ci-step-layout-top
-$(addprefix ci-step-,equiv-dpd_top $(filter-out $(CI_LANE_CHECKS) $(CI_CASE_CHECKS),$(CHECK_TARGETS))): ci-step-ci-flow
-ci-step-eco-layout: ci-step-ci-flow
-$(addprefix ci-step-,eco-model eco-formal eco-formal-scripts eco-sim eco-legacy eco-legacy-scripts \
-                  eco-overlap-scripts eco-bench): ci-step-eco-src
-
-# Revision 2.0 builds its copy once; its lane waits for the release lane's
-# abstract, whose pins it takes, and its top for its lane. Both take the
-# release lane and the copy as they are.
-$(addprefix ci-step-,$(addprefix rev2-bench-,$(LEVELS)) rev2-gates rev2-gates-scripts rev2-gates-mutants \
-                  rev2-overlaps rev2-overlaps-scripts formal-lane-rev2 formal-lane-rev2-scripts \
-                  formal-top-rev2 formal-top-rev2-scripts): ci-step-rev2-src
-ci-step-lane-final-rev2: ci-step-rev2-src ci-step-lane-final
-ci-step-layout-top-rev2: ci-step-lane-final-rev2
-$(addprefix ci-step-,rev2-pins rev2-pins-scripts): ci-step-lane-final-rev2
-CI_SETTINGS_lane-final-rev2  := -o $(REV2_DESIGN_dpd_top) -o $(BUILD)/dpd_lane/dpd_lane.lef
-CI_SETTINGS_layout-top-rev2  := -o $(REV2_DESIGN_dpd_top) -o $(BUILD)/dpd_lane/dpd_lane.lef
-
-# Revision 3.0 does the same on revision 2.0's copy.
+# ----------------------------------------------------------------------------
+# Order
+# ----------------------------------------------------------------------------
 ci-step-rev3-src: ci-step-rev2-src
-$(addprefix ci-step-,$(addprefix rev3-bench-,$(LEVELS)) rev3-gates rev3-gates-scripts rev3-gates-mutants \
-                  rev3-overlaps-miss rev3-overlaps-miss-scripts formal-lane-rev3 formal-lane-rev3-scripts \
-                  formal-top-rev3 formal-top-rev3-scripts): ci-step-rev3-src
-ci-step-lane-final-rev3: ci-step-rev3-src ci-step-lane-final
 ci-step-layout-top-rev3: ci-step-lane-final-rev3
-ci-step-rev3-pins: ci-step-lane-final-rev3
-CI_SETTINGS_rev3-src         := -o $(REV2_DESIGN_dpd_top)
-CI_SETTINGS_lane-final-rev3  := -o $(REV3_DESIGN_dpd_top) -o $(BUILD)/dpd_lane/dpd_lane.lef
-CI_SETTINGS_layout-top-rev3  := -o $(REV3_DESIGN_dpd_top) -o $(BUILD)/dpd_lane/dpd_lane.lef
+ci-step-ci-flow-rev3: ci-step-layout-top-rev3
+ci-step-equiv-rev3-dpd_top ci-step-rev3-limits-scripts: ci-step-ci-flow-rev3
 
-# The lane's and the top's clock checks write the same lane clock report.
-# The top's bad inputs write theirs in a folder of their own, so that they
-# can run beside the top's check.
-ci-step-check-top-clocks: ci-step-check-lane-clocks
-CI_SETTINGS_check-top-clocks-scripts := CLOCKS_DIR=$(CHECKS_DIR)/clocks_cases
+# The steps on the grade's lane and synthesized top wait for the top's
+# placement, so that its routing finds the slot free.
+$(addprefix ci-step-,$(CI_BESIDE)): ci-step-layout-top-rev3
 
+ci-first: $(addprefix ci-step-,$(CI_FIRST))
+ci-chain: $(addprefix ci-step-,$(CI_CHAIN) $(CI_BESIDE))
+ci-others: $(addprefix ci-step-,$(filter $(CI_OTHERS),$(CI_LONG)) $(CI_OTHERS))
+
+# ----------------------------------------------------------------------------
+# Steps and report
+# ----------------------------------------------------------------------------
 # A failing check passes where signoff/pending lists it, as in make check.
-ci_listed       = $(if $(filter $(1),$(filter-out %-scripts,$(CHECK_TARGETS))),grep -q '^$(1) ' signoff/pending,false)
+ci_listed      = $(if $(filter $(1),$(filter-out %-scripts,$(CHECK_TARGETS))),grep -q '^$(1) ' signoff/pending,false)
 
 # A step never fails its make, so that every step runs; the result file
 # holds the verdict, the time taken and the start and end in the run.
@@ -339,7 +462,7 @@ ci-step-%: FORCE
 	@mkdir -p $(CI_DIR)
 	@start=$$(date +%s); origin=$${CI_START:-$$start}; \
 	if $(MAKE) -k --no-print-directory $(if $(filter $*,$(CI_BUILD_STEPS)),,$(addprefix -o ,$(CI_BUILT))) \
-	     $(CI_SETTINGS_$*) $* > $(CI_DIR)/$*.log 2>&1; then \
+	     $(call ci_threads,$*) $(CI_SETTINGS_$*) $* > $(CI_DIR)/$*.log 2>&1; then \
 	  result=passed; \
 	elif $(call ci_listed,$*); then \
 	  result=passed; echo "check: $* fails and is listed in signoff/pending" >> $(CI_DIR)/$*.log; \
@@ -350,18 +473,15 @@ ci-step-%: FORCE
 	echo "$$result $$((end - start)) $$((start - origin)) $$((end - origin))" > $(CI_DIR)/$*.result; \
 	echo "ci: $* $$result after $$((end - start)) s, $$((start - origin)) s to $$((end - origin)) s into the run"
 
-# The long chains are named first, so that make starts them first.
-CI_FIRST       := ci-flow check-top-clocks-scripts bench-dpd_top eco-bench rev2-bench-dpd_top layout-top-rev2 \
-                  rev3-bench-dpd_top layout-top-rev3 \
-                  early-dpd_top check-flat check-top-clocks
-ci-steps: $(addprefix ci-step-,$(filter $(CI_STEPS),$(CI_FIRST)) $(CI_STEPS))
-
-# Every step runs, side by side where its inputs allow, and the run fails
-# if any step failed. The logs follow in the order of the steps.
+# Every step runs and the run fails if any step failed. The logs follow
+# in the order of the steps.
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
-	@start=$$(date +%s); \
-	CI_START=$$start $(MAKE) -k -j $(CI_JOBS) --no-print-directory ci-steps || true; \
+	@start=$$(date +%s); export CI_START=$$start; \
+	$(MAKE) -k -j $(CI_FIRST_JOBS) --no-print-directory ci-first || true; \
+	$(MAKE) -k -j $(CI_CHAIN_JOBS) --no-print-directory ci-chain & chain=$$!; \
+	$(MAKE) -k -j $(CI_OTHER_JOBS) --no-print-directory ci-others || true; \
+	wait $$chain || true; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== ci: $$step"; \
@@ -374,6 +494,7 @@ ci:
 	  fi; \
 	  if [ $$result = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "ci: $(CI_JOBS) steps at a time, $$(( $$(date +%s) - start )) s in all"; \
+	echo "ci: left out: $(CI_LEFT_OUT)"; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
