@@ -27,16 +27,16 @@ dpd_lane_rev2,synth_cells,21961
 dpd_lane_rev2,timed_endpoints,13196
 dpd_lane_rev2,wire_length_um,100027
 dpd_lane_rev3,bench_lane_gsps,1.50015
-dpd_lane_rev3,cell_area_um2,3533.04
+dpd_lane_rev3,cell_area_um2,3531.87
 dpd_lane_rev3,core_area_um2,6481.33
 dpd_lane_rev3,die_area_um2,6732.46
 dpd_lane_rev3,excepted_endpoints,0
 dpd_lane_rev3,exceptions,6
-dpd_lane_rev3,hold_slack_ns,0.008844
+dpd_lane_rev3,hold_slack_ns,0.009221
 dpd_lane_rev3,period_ns,0.6666
-dpd_lane_rev3,power_mw,51.3417
-dpd_lane_rev3,setup_slack_ns,0.006564
-dpd_lane_rev3,standard_cell_power_mw,22.1014
+dpd_lane_rev3,power_mw,51.4873
+dpd_lane_rev3,setup_slack_ns,0.011738
+dpd_lane_rev3,standard_cell_power_mw,22.246
 dpd_lane_rev3,synth_cells,23843
 dpd_lane_rev3,timed_endpoints,13196
 dpd_lane_rev3,wire_length_um,101451
@@ -89,3 +89,20 @@ dpd_top_rev2,standard_cell_power_mw,20.8314
 dpd_top_rev2,synth_cells,30155
 dpd_top_rev2,timed_endpoints,40362
 dpd_top_rev2,wire_length_um,1.17896e+06
+dpd_top_rev3,bench_lane_gsps,1.50015
+dpd_top_rev3,bench_link_latency_cycles,15
+dpd_top_rev3,cell_area_um2,7174.05
+dpd_top_rev3,core_area_um2,147568
+dpd_top_rev3,die_area_um2,149239
+dpd_top_rev3,excepted_endpoints,1455
+dpd_top_rev3,exceptions,21
+dpd_top_rev3,hold_slack_ns,0.004733
+dpd_top_rev3,max_delays_ns,13.2266
+dpd_top_rev3,multicycles,3
+dpd_top_rev3,period_ns,0.6666
+dpd_top_rev3,power_mw,498.727
+dpd_top_rev3,setup_slack_ns,0.024966
+dpd_top_rev3,standard_cell_power_mw,21.6858
+dpd_top_rev3,synth_cells,30165
+dpd_top_rev3,timed_endpoints,40368
+dpd_top_rev3,wire_length_um,1.17877e+06
