@@ -385,6 +385,10 @@ CI_SETTINGS_lane-final-rev3 := $(addprefix -o ,$(CI_BUILT_FIRST))
 CI_SETTINGS_layout-top-rev3 := $(addprefix -o ,$(CI_BUILT_FIRST) $(CI_BUILT_LANE))
 CI_SETTINGS_ci-flow-rev3    := $(addprefix -o ,$(CI_BUILT_FIRST) $(CI_BUILT_LANE) $(CI_BUILT_PLACE))
 
+# A proof that ends by its time-out fails. Beside the layouts and benches a
+# mutant's proof took over the default 150 s once, so CI gives each 600 s.
+$(foreach step,$(filter formal-%,$(CI_STEPS)),$(eval CI_SETTINGS_$(step) := PROOF_TIMEOUT_S=600))
+
 # The lane's bad inputs are made from the grade's lane, in a folder of
 # their own.
 CI_LANE_CHECKS := $(CHECK_REV3_INPUTS) 'CHECK_LANE_CONSTRAINTS=$(CHECK_REV3_LANE_SDC)' CHECKS_DIR=$(CI_DIR)/checks
