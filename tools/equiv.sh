@@ -50,7 +50,13 @@ gatesyn ref --top "$level" "${lib_options[@]}" "${blackbox_options[@]}" \
   --remove-port scan_out --findings in/findings.txt -o in/ref.v \
   "${rtl_paths[@]}" > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
 
-python3 "$tools/netlist_copy.py" --top "$level" --remove-port scan_out \
+# EQUIV_MERGE_COPIES=1 folds each layout copy of a clock gate into its
+# gate, once its inputs are seen to come from the gate's own nets.
+merge_options=()
+if [ "${EQUIV_MERGE_COPIES:-0}" = 1 ]; then
+  merge_options+=(--merge-gate-copies)
+fi
+python3 "$tools/netlist_copy.py" --top "$level" --remove-port scan_out "${merge_options[@]}" \
   "$root/$netlist" in/net.v
 cp -r "$root/$stages" in/stages
 

@@ -78,6 +78,7 @@ sim_run         = $(SIM) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps 
 # Equivalence
 # ============================================================================
 EQUIV_WALL_S              ?= 900
+EQUIV_MERGE_COPIES        ?= 0
 EQUIV_CLOCKS_dpd_lane     := clk_dsp clk_scan
 EQUIV_CLOCKS_dpd_top      := clk_dsp clk_tlm clk_ring clk_scan
 EQUIV_BLACKBOXES_dpd_lane :=
@@ -89,4 +90,5 @@ equiv_run       = EQUIV_LIBS="$(call synth_libs,$(1))" \
                   EQUIV_CLOCKS="$(EQUIV_CLOCKS_$(1))" \
                   EQUIV_THREADS=$(EQUIV_THREADS) \
                   EQUIV_WALL_S=$(EQUIV_WALL_S) \
+                  EQUIV_MERGE_COPIES=$(EQUIV_MERGE_COPIES) \
                   bash tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
