@@ -322,7 +322,8 @@ CI_STEPS       := model $(addprefix bench-,$(LEVELS)) check-scripts flow-slack-s
                   rev3-overlaps-miss rev3-overlaps-miss-scripts rev3-overlaps-own rev3-overlaps-own-scripts \
                   formal-lane-rev3 formal-lane-rev3-scripts formal-top-rev3 formal-top-rev3-scripts \
                   ci-lane-pins lane-final-rev3 rev3-pins equiv-rev3-dpd_lane check-lane-clocks-scripts \
-                  check-scan-shift-scripts layout-top-rev3 ci-flow-rev3 equiv-rev3-dpd_top rev3-limits-scripts
+                  check-scan-shift-scripts layout-top-rev3 ci-flow-rev3 equiv-rev3-dpd_top rev3-limits-scripts \
+                  equiv-copies-scripts
 
 # Left out: the layouts of the released revisions with the checks that
 # read them, whose inputs check-frozen covers
@@ -423,10 +424,31 @@ ci-flow-rev3: $(REV3_LAYOUT_dpd_lane)/final.odb $(REV3_LAYOUT_dpd_top)/final.odb
 	exit $$failed
 
 # The grade's routed netlists against its RTL, each lane in the top a
-# black box with the grade lane's pins
+# black box with the grade lane's pins. The proof found no relation between
+# the top's registers while the layout's copies of each clock gate stood
+# apart from their gate, so each copy is folded into its gate once its
+# clock, enable and test enable are seen to come from the gate's own nets.
 equiv-rev3-%: LANE_LIBERTY = $(REV3_LANE_LIBERTY)
+equiv-rev3-%: EQUIV_MERGE_COPIES = 1
 equiv-rev3-%: FORCE
 	@$(call equiv_run,$*,$(REV3_LAYOUT_$*)/final.v,$(REV3_SYNTH)/$*/stages,$(BUILD)/equiv/$*_rev3,$(REV3_RTL_$*))
+
+# The fold on a copy fed alike, which must merge, and on one whose enable
+# has another source, which must fail
+.PHONY: equiv-copies-scripts
+equiv-copies-scripts:
+	@mkdir -p $(BUILD)/equiv/copies
+	@python3 tools/netlist_copy.py --top top --merge-gate-copies tests/cases/gate_copy_fed_alike.v \
+	  $(BUILD)/equiv/copies/alike.v | grep -q 'gate copies merged 1$$' \
+	  || { echo "equiv-copies-scripts: the copy fed alike was not merged"; exit 1; }
+	@if python3 tools/netlist_copy.py --top top --merge-gate-copies tests/cases/gate_copy_enable_differs.v \
+	     $(BUILD)/equiv/copies/differs.v > $(BUILD)/equiv/copies/differs.log 2>&1; then \
+	  echo "equiv-copies-scripts: the copy with another enable was merged"; exit 1; \
+	fi
+	@grep -q 'takes ENA from test, its gate from enable' $(BUILD)/equiv/copies/differs.log \
+	  || { echo "equiv-copies-scripts: the copy with another enable failed for another reason"; \
+	       cat $(BUILD)/equiv/copies/differs.log; exit 1; }
+	@echo "equiv-copies-scripts: the copy fed alike merged, and the copy with another enable was refused"
 
 # Release 1.0's layout through routing with its routed slack, and its
 # floorplan check
