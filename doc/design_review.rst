@@ -230,15 +230,18 @@ testbench (``dpd_lane_tb``).
        allowance: with release 1.0's window, three hold buffers stand on
        each sample port and leave about -40 ps.
      - high
-     - Both edges of each lane window come from the top's arrivals on the
-       grade's own trees, 20 ps or more apart from them, and the hold
-       edges lie under the earliest arrivals. The top's registers take
-       their clock one level above the lane tap, level with the lanes'
-       registers. The capture is shown on paper in the specification,
-       section 12.3.
+     - The top's clk_dsp arrivals are designed: a delay chain at the root
+       multiplexer sets the top registers' mean 152 ps after the lane
+       clock pins. Both edges of each lane window come from the arrivals
+       on those trees, 20 ps or more apart from them, and the hold edges
+       lie under the earliest arrivals. Every stage of the top's flow
+       behind the tree bounds the lane inputs to their windows and stops
+       on one outside. The capture is shown on paper in the
+       specification, section 12.3.
      - flat timing of both levels in both modes at SS, TT and FF with the
-       lane windows (``check-rev3``); sign-off slack of ``dpd_lane_rev3``
-       and ``dpd_top_rev3`` (record R12)
+       lane windows (``check-rev3``, margins of 29.9 ps or more); the
+       arrivals of two layouts from different syntheses; sign-off runs
+       101 and 102 of ``dpd_lane_rev3`` and ``dpd_top_rev3`` (record R13)
    * - G2
      - Port budgets scaled with the period would relax the requirements'
        delays of the partners.

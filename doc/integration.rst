@@ -409,23 +409,29 @@ File                                        Content
                                             clk_dsp period of 666.6 ps
 ``constraints/dpd_top_rev3.shift.sdc``      scan shift, as revision 2.0's
 ``constraints/dpd_lane_rev3.func.sdc``,     the lane's clocks and the input windows set from the
-``signoff/dpd_lane_rev3.timing.toml``       top's arrivals (specification, section 12.3)
+``signoff/dpd_lane_rev3.timing.toml``       top's designed arrivals (specification, section 12.3)
 ``constraints/dpd_lane_rev3.shift.sdc``,    the lane's scan shift and the clocks of its timing
 ``constraints/dpd_lane_rev3.views.sdc``     views
 ==========================================  ==================================================
 
 The chip must run clk_dsp at no more than 1.5 GHz with the same port
-delays as before. The lane's windows assume the top's trees of this
-grade, so a lane of revision 3.0 must not be placed in a top of another
-revision. The sample outputs have their hold edge at the forwarded clock
+delays as before. The lane's windows assume the top's designed clock
+arrivals of this grade (specification, section 12.3), so a lane of
+revision 3.0 must not be placed in a top of another revision. Its windows
+are -15 to 430 ps for ``sin_*`` and ``scan_in*``, 10 to 360 ps for
+``fch_*`` and ``sysref``, 10 to 420 ps for ``kctl_*`` and 50 to 480 ps
+for ``rst_dsp_n``, counted from the mean clk_dsp edge of the lane's
+registers, which lies the lane's mean insertion after its clock pin
+(``build/dpd_lane_rev3/insertion.txt``: 163.9 ps at SS, 99.6 ps at FF).
+A top of revision 3.0 bounds every lane input to these windows in its
+flow and stops on one outside. The sample outputs have their hold edge at the forwarded clock
 inside the lane, and the top repairs hold on its own routes to the ports.
 
-The figures of revision 3.0 come from sign-off runs 93 and 99 and the
-project's checks of the same build (``make check-rev3``, written to
-``build/checks/rev3``). Run 99 failed its electrical check on the slew of
-12 test enable pins of the top's clock gates, so the top of revision 3.0
-is not yet signed off (record R12, section 6). They are listed in the following table beside
-those of revision 2.0.
+The figures of revision 3.0 come from sign-off runs 103 (lane) and 104
+(top), both SIGNOFF PASS, and the project's checks of the same build
+(``make check-rev3``, written to ``build/checks/rev3``), as record R13
+gives them. They are listed in the following table beside those of
+revision 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -438,15 +444,15 @@ those of revision 2.0.
    * - clk_dsp port to top registers, SS
      - at most 380 ps
      - 330.9 ps
-     - 275.1 ps; 295.0 ps with the RAM clock pins
+     - 296.0 ps; 314.9 ps with the RAM clock pins
    * - Top skew of clk_dsp, SS
      - at most 60 ps
      - 39.3 ps; 54.1 ps with the RAM clock pins
-     - 35.4 ps; 55.3 ps with the RAM clock pins
+     - 36.1 ps; 55.0 ps with the RAM clock pins
    * - Lane clock pins, SS
      - at most 190 ps
      - mean 109.4 ps, spread 6.3 ps
-     - mean 107.6 ps, spread 3.6 ps
+     - mean 112.8 ps, spread 3.0 ps
    * - Static drop VDD, top and sum
      - 2%, 3%
      - 1.39%, 1.90%
@@ -458,19 +464,19 @@ those of revision 2.0.
    * - Power of the lane (E)
      - (goal 52.1 mW)
      - 47.85 mW
-     - 51.34 mW
+     - 51.49 mW
    * - Power of the top, lanes included (E)
      - (goal 532 mW)
      - 465.02 mW
-     - 496.29 mW
+     - 498.73 mW
    * - Standard cells of the top
      - (goal 27.7 mW)
      - 20.83 mW
-     - 20.41 mW
+     - 21.69 mW
    * - Hold-fix buffers of the top
      - below 7%
      - 1.39%
-     - 1.22%
+     - 2.27%
    * - Top scan chains
      - within 1 flop
      - 484 to 485

@@ -1289,25 +1289,67 @@ at +34.5 ps. No path needed logic moved between register stages, so the
 RTL of revision 3.0 is that of revision 2.0. Its patch (``rev3/rtl.patch``)
 sets only the clock period and the constraints in the design descriptions.
 
-12.3 Lane windows
------------------
+12.3 Clock arrivals and lane windows
+------------------------------------
 
-The lane's input windows are set from the data arrivals that the top
-delivers to the lane pins, counted from the mean clk_dsp edge of each
-lane's registers on routed layouts of the grade (flat timing of both
-levels, ``make check-rev3``). They are listed in the following table with
-the spread of the arrivals over the top's trial layouts, and each edge
-keeps 20 ps or more from every arrival seen. The hold edges lie under the
-earliest arrivals, so that no port takes hold buffers in functional mode.
+The lane's input windows count from the mean clk_dsp edge of each lane's
+registers, and the top's data reach the lane pins a fixed time after its
+own registers' edge, so the windows hold only while the top's registers
+keep their place against the lanes. The top's clk_dsp arrivals are
+therefore designed rather than left to the tree builder. The port's tree
+serves only the eight lane clock pins, whose arrivals the floorplan fixes.
+The root multiplexer of the top's registers hangs on a twin of the tree
+buffer two levels above the lane tap nearest to it, and a chain of delay
+buffers (BUFx12f) between the twin and the multiplexer puts the top
+registers' mean arrival a set offset after the mean arrival at the lane
+clock pins. The RAM gates and the bank output gates then take tree
+buffers whose arrival plus their own delay comes nearest that mean, as
+section 12.4 describes. The targets are given in the following table, at
+SS and midway between early and late.
 
-==============================  =====================================  ===============
-Lane inputs                     Earliest (FF) and latest (SS) arrival  Window
-==============================  =====================================  ===============
-``sin_*``, ``scan_in*``         10.4 to 15.6 ps, 397.2 to 406.8 ps     -10 to 430 ps
-``fch_*``, ``kctl_*``,          37.3 to 46.9 ps, 306.6 to 329.2 ps     10 to 360 ps
-``sysref``
-``rst_dsp_n``                   79.5 to 120.2 ps, 398.9 to 453.0 ps    50 to 480 ps
-==============================  =====================================  ===============
+=========================================  =================  ==================
+Arrival                                    Target             Tolerance
+=========================================  =================  ==================
+top registers after the lane clock pins,   152.0 ps           4 ps for each
+placement estimate (clock stage)                              delay buffer step,
+                                                              8 ps in all
+top registers after the lane clock pins,   160 ps             6 ps
+routed
+top registers' mean, routed                .                  5 ps between
+                                                              layouts
+each lane clock pin, routed                .                  4 ps between
+                                                              layouts
+=========================================  =================  ==================
+
+Routing reads the clock nets later than the placement estimate, so the
+routed offset lies above the target. On two layouts whose netlists came
+from different syntheses (record R13, section 3.3) the routed offsets
+were 162.4 and 156.9 ps, the top registers' mean moved by 3.7 ps and no
+lane clock pin by more than 3.5 ps. Before the delay chain, the mean moved
+by 20 to 40 ps from one layout to the next.
+
+Each window is derived from these arrivals on the final layouts by flat
+timing of both levels (``make check-rev3``), with 20 ps or more between
+each edge and the arrivals. A window was widened only where the lane's
+own input paths keep 20 ps or more of slack with it (``kctl_*`` kept
+85.9 ps at 360 ps), and the hold edges lie under the earliest arrivals.
+The windows and the arrivals of the final layouts are listed in the
+following table.
+
+=====================  ==================  ==================  ==============  ==============
+Lane inputs            Earliest (FF)       Latest (SS)         Window          Margins
+=====================  ==================  ==================  ==============  ==============
+``sin_*``              14.9 ps             386.7 ps            -15 to 430 ps   29.9, 43.3 ps
+``scan_in*``           18.9 ps             384.4 ps            -15 to 430 ps   33.9, 45.6 ps
+``fch_*``              41.4 ps             279.0 ps            10 to 360 ps    31.4, 81.0 ps
+``kctl_*``             41.2 ps             287.3 ps            10 to 420 ps    31.2, 132.7 ps
+``sysref``             43.2 ps             220.6 ps            10 to 360 ps    33.2, 139.4 ps
+``rst_dsp_n``          120.4 ps            408.7 ps            50 to 480 ps    70.4, 71.3 ps
+=====================  ==================  ==================  ==============  ==============
+
+The lane keeps 40.5 ps of setup at SS on ``kctl_*`` with its 420 ps edge,
+and 12.8 ps (``sin_*``) and 16.0 ps (``scan_in*``) of hold at FF with
+their -15 ps edges.
 
 The capture of the samples closes at SS as follows. The setup edge of
 the window is 430 ps after the mean edge. The longest lane path is
@@ -1317,8 +1359,27 @@ delay cells that the scan shift's hold window asks for, 161.4 ps in all.
 The capture flop's setup takes 22.4 ps and the uncertainty 20 ps, and the
 flop is clocked 25.4 ps before the lane's mean edge, within the sign-off
 command's 30 ps of port-register spread. Together that is 659.2 ps of the
-666.6 ps period, so the capture keeps 7.4 ps, as the routed lane shows
-(7.5 ps). The data ports of the samples keep 10.9 ps or more.
+666.6 ps period, so the capture keeps 7.4 ps on paper, and the routed
+lane of sign-off run 101 keeps 12.8 ps.
+
+The top's flow holds the windows. The lane's timing view holds the lane
+only to its real input paths, which are shorter than its windows, so the
+top's repair and power recovery could let a lane input settle past its
+window (on the layout of sign-off run 99 the power recovery had put the
+``kctl_rearm`` inputs at up to 380.3 ps, past the 360 ps window of the
+time). Once the tree stands, every stage therefore bounds each windowed
+lane input by a path delay of its own in the flow's session: the
+required time at SS is the window's late edge less 45 ps, and at FF the
+early edge plus 20 ps, from each lane's clock pin arrival plus the lane's
+mean insertion (``insertion.txt`` of the lane's layout). The late margin
+is the wider, because the view leaves out the lane's own wire from the
+pin to its loads: on run 99's layout flat timing read the latest inputs
+17 to 23 ps later than the top's session, and the earliest 4 to 7 ps
+later. Sign-off reads the committed constraints without these bounds.
+After the tree the clock stage reports every windowed lane input against
+its window and stops on a late edge crossed, and after the routed repair
+the eco stage stops on either edge (``reports/clock.windows``,
+``reports/eco.windows``).
 
 The sample outputs count from the forwarded clock at ``sout_clk``. The
 lane delivers them 50 ps earlier than in release 1.0 (800 ps of the
@@ -1326,7 +1387,9 @@ lane delivers them 50 ps earlier than in release 1.0 (800 ps of the
 for its wires), and their hold edge is the forwarded edge itself, because
 the top repairs hold on its own routes. The 50 ps of hold that release 1.0
 kept there cost each output three hold buffers, about 140 ps at SS, and
-put the top's sample outputs of lanes 4 and 5 37.7 ps late.
+put the top's sample outputs of lanes 4 and 5 37.7 ps late. The lane's
+other outputs keep their windows of 410 ps (``sin_tready``) and 350 ps
+(``kst_*``) at SS, with hold at the edge.
 
 12.4 Layout
 -----------
@@ -1336,10 +1399,27 @@ floorplans of release 1.0, and the lane keeps every pin of release 1.0's
 abstract (``make rev3-pins``). The flows of the grade differ from revision
 2.0's as follows.
 
-* The top's registers take their clock one tree level above the lane tap
-  nearest the root multiplexer. With the gated branches, the tap itself
-  put them about 50 ps after the lanes' registers, and every sample
-  reached the lanes that much later.
+* The top's registers take their clock two tree levels above the lane
+  tap nearest the root multiplexer, through the delay chain of section
+  12.3. On the tap itself, as in revision 2.0, the gated branches put
+  them about 50 ps after the lanes' registers, and one level above it
+  their arrival moved by 20 to 40 ps from one tree build to the next.
+* The test enables of every clock gate and gate copy come from
+  ``scan_mode`` through a tree of their own, built once the copies stand:
+  a BUFx4 leaf drives at most 8 test enables within 60 um (x and y
+  summed), the root stands at the port, and a repeater breaks every tree
+  wire longer than 80 um. The copies had joined their gate's test enable
+  net after placement, and one BUFx2 drove ten pins across the store
+  (0.55 ns at SS, limit 0.32 ns). On the final layout the worst gate
+  test enable reads 134.8 ps at SS with both test inputs free, 185 ps
+  inside the limit, and the worst input inside the tree 289.8 ps.
+* The clock stage's electrical repair runs with ``scan_mode`` and
+  ``scan_en`` free, so that nets that case analysis holds constant in both
+  modes are repaired like any other. After the tree and after the routed
+  repair the flow reports the worst slew and capacitance over every net
+  with both inputs free (``reports/clock.electrical``,
+  ``reports/eco.electrical``), and stops on any pin over its limit. No
+  cell view or constraint limits fanout.
 * The bank output gates and their copies, whose registers were the top's
   latest, take a tree buffer as the RAM gates do: the buffer within
   150 um whose arrival plus 45 ps comes nearest the registers' mean, each
@@ -1365,3 +1445,18 @@ bench is locked, so this stands as a listed miss, and ``make
 rev3-overlaps-miss`` fails if either run changes. The mutant draws of
 seeds 1 to 3 catch at least as many mutants as revision 2.0's at both
 levels, with the same survivors and the same proofs, as record R12 lists.
+
+A testbench of the project's own (``tests/cases/rev3_overlaps_tb.sv``)
+reaches both overlaps at 666.6 ps, with the top bench's agents and ECO
+1's monitor. Its ring reads stand 9 clk_ring cycles apart, three cycles
+of the update loop, and each of six rounds starts its reports one clk_tlm
+cycle later after the same clk_ring edge, so the reads cover the whole
+loop. On the RTL and on the synthesized netlists of both levels the
+monitor counts 20 clears of TLM_SATURATED in the cycle of an event and 20
+ring reads of the store in the engine's data cycle, and 153 checks
+against the register mirror and the count of clamped reports pass (``make
+rev3-overlaps-own``). The netlist run starts every cell from a fixed
+pseudo-random state, because the reset handshakes of the clock crossings
+have no reset of their own. With the overlap handling broken in a copy of
+the RTL the test fails on the clear sums and the store counts alone
+(``make rev3-overlaps-own-scripts``).

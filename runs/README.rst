@@ -10,8 +10,8 @@ Each run that decided something has a record in this folder. The runs are
 listed in the following table. ``signoff.csv`` holds the main figures of
 runs 27 and 28 (release 1.0) and of run 39 (revision 1.1), as the
 sign-off command wrote them with ``--record``, renewed for the bench and
-power groups by runs 50, 51 and 56, and those of runs 63 and 75
-(revision 2.0). Its record check compares later runs
+power groups by runs 50, 51 and 56, those of runs 63 and 75
+(revision 2.0) and those of runs 103 and 104 (revision 3.0). Its record check compares later runs
 with it. Slacks are at SS for setup and the worst
 corner for hold; a dash marks a figure that the run did not reach.
 
@@ -177,7 +177,7 @@ Run   Level          Checks                    WNS (ps)    Hold (ps)  Power mW  
 For runs 65 to 70 the slack columns give the mutants caught of 30 and of
 20 in control logic. Run 72 failed its electrical check (trial T7).
 
-Runs 77 to 100 belong to revision 3.0 (record R12). Runs 77 to 81 are
+Runs 77 to 104 belong to revision 3.0 (records R12 and R13). Runs 77 to 81 are
 ``make signoff`` from a clean checkout of release 2.0. They are listed in
 the following table.
 
@@ -201,11 +201,18 @@ Run     Level          Checks                    WNS (ps)    Hold (ps)  Power mW
 98      dpd_top_rev3   mutants, seed 3           29 of 30    20 of 20   .          .              r12_rev3
 99      dpd_top_rev3   full, recorded, final     +21.2       +5.2       496.29     6,876          r12_rev3
 100     dpd_lane_rev3  full, recorded again      +6.6        +8.8       51.34      3,533          r12_rev3
+101     dpd_lane_rev3  full, new windows         +11.7       +9.2       51.49      3,532          r13_rev3_closure
+102     dpd_top_rev3   full, recorded, final     +25.0       +4.7       .          7,174          r13_rev3_closure
+103     dpd_lane_rev3  full, recorded, final     +11.7       +9.2       51.49      3,532          r13_rev3_closure
+104     dpd_top_rev3   full, recorded, final     +25.0       +4.7       498.73     7,174          r13_rev3_closure
 ======  =============  ========================  ==========  =========  =========  =============  ===========
 
 For runs 95 to 98 the slack columns give the mutants caught of 30 and of
 20 in control logic. The power of run 82 is over the goal of
 ``dpd_lane_rev3`` for its standard cells (22.76 mW against 22.3 mW). Run
 99 failed its electrical check (slew at 12 test enable pins), and its
-figures were not kept in ``signoff.csv``.
+figures were not kept in ``signoff.csv``. Run 102 failed its levels
+check, because the lane's GDS had been written again after run 101, and
+its rows were dropped. Runs 103 and 104 hold the recorded figures of
+revision 3.0.
 
