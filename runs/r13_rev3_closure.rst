@@ -329,6 +329,11 @@ which ran alone. The grade's top layout came out byte for byte as run
 * ``kctl_*`` was widened to 420 ps before the window bounds were in. With
   them, the kernel controls settle at 287.3 ps, so 360 ps would have held.
   The lane keeps 40.5 ps on those inputs with 420 ps.
+* The 50 routing violations of R12's trial T10, which delayed the
+  register tree after the root multiplexer, were not traced, since its
+  database was not kept. The delay chain of this record stands before the
+  multiplexer, at the port, and both layouts of section 3.3 routed with
+  no violation.
 * Layout B differs from A in its synthesis only. No layout with another
   floorplan was tried.
 * The overlap test's netlist run is of the synthesized netlist without
