@@ -177,7 +177,8 @@ Run   Level          Checks                    WNS (ps)    Hold (ps)  Power mW  
 For runs 65 to 70 the slack columns give the mutants caught of 30 and of
 20 in control logic. Run 72 failed its electrical check (trial T7).
 
-Runs 77 to 104 belong to revision 3.0 (records R12 and R13). Runs 77 to 81 are
+Runs 77 to 111 belong to revision 3.0 (records R12 and R13). Runs 105
+to 111 are release 3.0, one ``make signoff`` from a clean checkout. Runs 77 to 81 are
 ``make signoff`` from a clean checkout of release 2.0. They are listed in
 the following table.
 
@@ -205,6 +206,13 @@ Run     Level          Checks                    WNS (ps)    Hold (ps)  Power mW
 102     dpd_top_rev3   full, recorded, final     +25.0       +4.7       .          7,174          r13_rev3_closure
 103     dpd_lane_rev3  full, recorded, final     +11.7       +9.2       51.49      3,532          r13_rev3_closure
 104     dpd_top_rev3   full, recorded, final     +25.0       +4.7       498.73     7,174          r13_rev3_closure
+105     dpd_lane       full, release 3.0 run     +2.6        +3.4       57.56      3,406          r13_rev3_closure
+106     dpd_lane_rev3  full, release             +11.7       +9.2       51.49      3,532          r13_rev3_closure
+107     dpd_lane_rev2  full, release 3.0 run     +3.5        +0.4       47.85      3,425          r13_rev3_closure
+108     dpd_top        full, release 3.0 run     +21.9       +4.0       643.82     7,060          r13_rev3_closure
+109     dpd_top_rev3   full, release             +25.0       +4.7       498.73     7,174          r13_rev3_closure
+110     dpd_top_eco1   full, release 3.0 run     +20.4       +4.0       643.85     7,084          r13_rev3_closure
+111     dpd_top_rev2   full, release 3.0 run     +18.9       +5.2       465.02     6,971          r13_rev3_closure
 ======  =============  ========================  ==========  =========  =========  =============  ===========
 
 For runs 95 to 98 the slack columns give the mutants caught of 30 and of

@@ -308,12 +308,44 @@ made.
 6 Release 3.0
 =============
 
-``make signoff`` was started from a clean clone of commit cbd3bf9 with an
-empty build folder, with ``SIGNOFF_AT_ONCE=2``, ``SIGNOFF_JOBS=4`` and
-``SIGNOFF_CORES=6``. The grade's lane ended SIGNOFF PASS with
-``--release`` and its record check, with every figure equal to run 103's,
-which ran alone. The grade's top layout came out byte for byte as run
-104's (DEF and netlist).
+``make signoff`` ran from a clean clone of commit cbd3bf9 beside the
+locked files, with an empty build folder, ``SIGNOFF_AT_ONCE=2``,
+``SIGNOFF_JOBS=4`` and ``SIGNOFF_CORES=6``, beside the equivalence
+trials of section 5 and short sessions on the working build. It
+rebuilt release 1.0, revision 1.1 and revisions 2.0 and 3.0 from their
+sources and judged the seven configurations, the grade's two with
+``--release``. Every run ended SIGNOFF PASS with its record check, and
+``make check``, ``check-eco``, ``check-rev2``, ``check-rev3`` and
+``check-frozen`` passed. The whole took 6,882 s (1 h 55 min), against
+14,915 s for release 2.0's five configurations one after another. The
+runs are listed in the following table.
+
+=====  ==============  ==========  =========  ==========  ==============================================
+Run    Level           Setup SS    Hold       Power       Verdict
+=====  ==============  ==========  =========  ==========  ==============================================
+105    dpd_lane        +2.6 ps     +3.4 ps    57.56 mW    SIGNOFF PASS, record
+106    dpd_lane_rev3   +11.7 ps    +9.2 ps    51.49 mW    SIGNOFF PASS, ``--release``, record
+107    dpd_lane_rev2   +3.5 ps     +0.4 ps    47.85 mW    SIGNOFF PASS, record
+108    dpd_top         +21.9 ps    +4.0 ps    643.82 mW   SIGNOFF PASS, record
+109    dpd_top_rev3    +25.0 ps    +4.7 ps    498.73 mW   SIGNOFF PASS, ``--release``, record
+110    dpd_top_eco1    +20.4 ps    +4.0 ps    643.85 mW   SIGNOFF PASS, record
+111    dpd_top_rev2    +18.9 ps    +5.2 ps    465.02 mW   SIGNOFF PASS, record
+=====  ==============  ==========  =========  ==========  ==============================================
+
+Every figure equals the README's and the recorded one. Runs 106 and 109
+ran beside other runs and gave exactly the figures of runs 103 and 104,
+which ran alone, and the grade's top layout came out byte for byte as
+theirs (DEF and netlist). The last lines were as follows:
+
+.. code-block:: text
+
+   signoff: dpd_lane_rev3 ended, SIGNOFF PASS dpd_lane_rev3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: dpd_top_rev3 ended, SIGNOFF PASS dpd_top_rev3: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: check passed
+   signoff: check-rev3 passed
+   signoff: check-frozen passed
+   signoff: 6881 s in all
+   release rc=0 elapsed=6882s
 
 7 Open, weak or not done
 ========================
@@ -342,4 +374,3 @@ which ran alone. The grade's top layout came out byte for byte as run
   modes (0.42% of its cells). Which of them functional mode alone asks
   for was not traced, so the lane timing file's comment that the windows
   need no port hold buffers is not shown.
-* Release 3.0 had not ended when this record was written.
