@@ -302,8 +302,27 @@ enable and test enable are traced through buffers to the gate's own nets,
 and stop on a copy fed otherwise (``equiv-copies-scripts``). Both routed
 grade netlists were then proved in 20 s together.
 
-A second timed run of CI with both fixes is in section 5 only if it was
-made.
+The second run, of commit 3e12028 with both fixes, ran alone after
+release 3.0 (section 6) and passed all 62 steps in 1,032 s. Its chain is
+listed in the following table.
+
+=========================  ==========  ==================  ========================================
+Step                       Time        In the run          Result
+=========================  ==========  ==================  ========================================
+``ci-lane-pins``           7 s         1 to 8 s            passed
+``lane-final-rev3``        217 s       9 to 226 s          passed
+``layout-top-rev3``        38 s        226 to 264 s        passed
+``ci-flow-rev3``           761 s       264 to 1,025 s      passed, no DRC, no negative slack
+``equiv-rev3-dpd_top``     6 s         1,025 to 1,031 s    passed, equivalent
+``rev3-limits-scripts``    7 s         1,025 to 1,032 s    passed
+``rev2-bench-dpd_top``     959 s       9 to 968 s          passed
+``formal-lane-scripts``    456 s       432 to 888 s        passed
+=========================  ==========  ==================  ========================================
+
+.. code-block:: text
+
+   ci: 1032 s in all
+   ci: 62 passed, 0 failed
 
 6 Release 3.0
 =============
