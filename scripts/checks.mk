@@ -234,9 +234,10 @@ HOLD_LEFS_dpd_lane      = $(LANE_LEFS)
 HOLD_LEFS_dpd_top       = $(filter-out %/dpd_lane.lef,$(TOP_LEFS)) $(CHECK_LANE_VIEWS)/dpd_lane.lef
 HOLD_PARTITIONS_dpd_top := dpd_lane
 
-# $(call hold_run,LEVEL,DEF,REPORT)
+# $(call hold_run,LEVEL,DEF,REPORT): the report also lists the port
+# buffers by the input port behind each
 hold_run               = $(PYTHON) scripts/hold_buffers.py $(2) --lef $(HOLD_LEFS_$(1)) --max-pct $(HOLD_MAX_PCT) \
-                         $(if $(HOLD_PARTITIONS_$(1)),--partitions $(HOLD_PARTITIONS_$(1))) $(if $(3),--report $(3))
+                         $(if $(HOLD_PARTITIONS_$(1)),--partitions $(HOLD_PARTITIONS_$(1))) $(if $(3),--report $(3) --ports)
 
 # Both levels are reported, each in a text file for the hand-off.
 check-hold: $(CHECK_LAYOUTS)

@@ -25,6 +25,7 @@ HOLD_LIKE = re.compile(r"^(eco_)?hold")
 # name with the prefix marks a hold buffer only on a buffer cell.
 ECO_PREFIX = re.compile(r"^eco\d+_")
 BUFFER = re.compile(r"^(BUF|HB)")
+REPEATER = re.compile(r"^(BUF|HB|INV)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 STANDARD = ("_R", "_L", "_SL", "_SRAM")
 COMPONENT = re.compile(r"^-\s+(?P<name>\S+)\s+(?P<master>\S+)(\s+\+.*)?\s*;$")
@@ -159,6 +160,29 @@ class Netlist:
             fail(f"{buffer} has no {side}, so its path cannot be classed")
         return found
 
+    def port_behind(self, buffer):
+        """The input port whose wire the buffer delays, found back through
+        buffers and inverters alone, or None behind any other cell"""
+        inst = buffer
+        for _ in range(len(self.masters)):
+            pins = self.directions[self.masters[inst]]
+            inputs = [pin for pin, way in pins.items() if way == "INPUT"]
+            if len(inputs) != 1:
+                return None
+            net = self.net_of.get((inst, inputs[0]))
+            if net is None:
+                fail(f"{inst} has no driver, so its path cannot be classed")
+            driver = None
+            for other, other_pin in self.net_pins[net]:
+                if other == "PIN":
+                    return other_pin
+                if other != inst and self.directions[self.masters[other]].get(other_pin) == "OUTPUT":
+                    driver = other
+            if driver is None or not REPEATER.match(self.masters[driver]):
+                return None
+            inst = driver
+        return None
+
 
 # The layout classes a hold end at a lane pin as a macro pin, and a path
 # from a lane's output pin as tree, since a lane is a block at the top.
@@ -186,6 +210,7 @@ def main():
     parser.add_argument("--max-pct", type=float, required=True, help="hold-buffer area in percent of cell area")
     parser.add_argument("--partitions", nargs="*", default=[], help="masters of hardened partitions")
     parser.add_argument("--report", help="text report for the hand-off")
+    parser.add_argument("--ports", action="store_true", help="list the port buffers by the input port behind each")
     args = parser.parse_args()
     if args.report and os.path.exists(args.report):
         os.remove(args.report)
@@ -227,7 +252,7 @@ def main():
         fail("no standard cells found")
 
     netlist = None
-    if args.partitions:
+    if args.partitions or args.ports:
         netlist = Netlist(masters, directions, set(args.partitions), nets(section(text, "NETS", args.def_file)))
 
     by_cause = {cause: [0, 0.0] for cause in CAUSES}
@@ -254,6 +279,27 @@ def main():
     share = 100 * total / cell_area
     lines.append(f"{'total':<16}{len(buffers):>8}{total:>11.2f}{share:>9.2f}%")
     lines.append("")
+
+    # The port buffers by the input port whose wire each delays, back
+    # through buffers and inverters; the rest stand behind logic or on an
+    # output's path.
+    by_port = {}
+    for name, cause, area in buffers:
+        if not args.ports or cause != "port":
+            continue
+        port = netlist.port_behind(name)
+        bus = re.sub(r"\[\d+\]$", "", port) if port else None
+        entry = by_port.setdefault(bus, [set(), 0])
+        if port:
+            entry[0].add(port)
+        entry[1] += 1
+    if by_port:
+        lines.append(f"{'port buffers on':<20}{'bits':>6}{'buffers':>9}")
+        for bus in sorted(by_port, key=lambda key: (key is None, key or "")):
+            bits, count = by_port[bus]
+            label = bus if bus else "behind logic"
+            lines.append(f"{label:<20}{len(bits) if bus else '':>6}{count:>9}")
+        lines.append("")
     if share >= args.max_pct:
         lines.append(f"hold_buffers: FAIL: hold buffers take {share:.2f}% of the cell area, "
                      f"at least {args.max_pct:g}%")
