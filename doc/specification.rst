@@ -1355,7 +1355,8 @@ The capture of the samples closes at SS as follows. The setup edge of
 the window is 430 ps after the mean edge. The longest lane path is
 ``sin_tvalid``, which clears every sample flop of an empty slot: the
 input buffer, the valid gate and its buffer, two gates and two small
-delay cells that the scan shift's hold window asks for, 161.4 ps in all.
+delay cells that the hold edge of the window asks for in functional mode,
+161.4 ps in all.
 The capture flop's setup takes 22.4 ps and the uncertainty 20 ps, and the
 flop is clocked 25.4 ps before the lane's mean edge, within the sign-off
 command's 30 ps of port-register spread. Together that is 659.2 ps of the

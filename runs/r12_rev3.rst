@@ -236,7 +236,9 @@ three hold buffers on each sample port took about 146 ps at SS, so the
 capture of ``sin_*`` would have missed 666.6 ps by about 40 ps. The grade
 sets every input window from the arrivals that the top delivers on its
 own trees (specification, section 12.3), so the hold edges lie under the
-earliest arrivals and the ports take no hold buffers in functional mode.
+earliest arrivals. (This record first said that the ports then take no hold
+buffers in functional mode. They do: record R13, section 8, counts two on
+each sample bit of the grade's final lane.)
 The windows moved with the top's trees over the trials, as listed in the
 following table; the last row is the one signed off.
 

@@ -389,7 +389,42 @@ theirs (DEF and netlist). The last lines were as follows:
   floorplan was tried.
 * The overlap test's netlist run is of the synthesized netlist without
   delays, not of the routed one.
-* The lane's flow puts 183 hold buffers on 137 port ends over its two
-  modes (0.42% of its cells). Which of them functional mode alone asks
-  for was not traced, so the lane timing file's comment that the windows
-  need no port hold buffers is not shown.
+* The lane's windows cost it 193 port hold buffers (0.42% of its cells),
+  all of which functional mode asks for (section 8). The lane timing
+  file and R12 had said that the ports need none.
+
+8 Port hold buffers of the lane
+===============================
+
+The flow names each hold buffer after the cause of the end that it
+repairs. In the shift mode every end is of cause ``shift`` or
+``scan_data``, so an end of cause ``port`` is a functional-mode end, and
+each ``hold_port_*`` buffer of the lane was asked for by functional mode:
+183 in the clock stage and 10 more in the routed repair
+(``reports/clock.hold`` and ``reports/eco.hold`` of the lane's layout).
+``check-hold`` now lists the port buffers by the input port behind each,
+traced back through buffers and inverters. On the final lane of runs 103
+and 106 (``make check-rev3``) it reads as follows.
+
+=====================  ======  ========
+Port buffers on        Bits    Buffers
+=====================  ======  ========
+``fch_data``           66      66
+``fch_entry``          6       6
+``kctl_beam``          3       3
+``kctl_step``          6       6
+``sin_tdata``          32      64
+``sin_tuser``          3       8
+``sysref``             1       1
+behind logic                   39
+=====================  ======  ========
+
+So the hold edges of the windows, which lie under the top's earliest
+arrivals, are met inside the lane with delay cells: two on each bit of
+``sin_tdata``, where revision 2.0's window of -70 ps took three (R12,
+section 5.1). The two small delay cells on the longest path from
+``sin_tvalid`` are port buffers as well (``hold_port_187`` and
+``hold_port_29``), so the specification, section 12.3, now says that
+functional mode asks for them, not the scan shift. The lane timing
+file's comment and R12, section 5.1, which said the ports need no hold
+buffers, are corrected.

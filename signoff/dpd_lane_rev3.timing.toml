@@ -20,7 +20,8 @@ sdc  = ["constraints/dpd_lane_rev3.shift.sdc"]
 # The lane's input windows follow the top's data arrivals at the lane pins
 # on the top's designed clock arrivals, measured from the lane registers'
 # mean edge, with 20 ps or more on both sides. Their hold edges sit under
-# the earliest arrivals, so that the ports need no hold buffers.
+# the earliest arrivals, and the lane meets them with port hold buffers of
+# its own, which check-hold lists by port.
 
 # The top's port cells drive the lane pins.
 [[timing.port]]
