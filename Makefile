@@ -390,6 +390,12 @@ CI_SETTINGS_ci-flow-rev3    := $(addprefix -o ,$(CI_BUILT_FIRST) $(CI_BUILT_LANE
 # mutant's proof took over the default 150 s once, so CI gives each 600 s.
 $(foreach step,$(filter formal-%,$(CI_STEPS)),$(eval CI_SETTINGS_$(step) := PROOF_TIMEOUT_S=600))
 
+# ECO 1's legacy judge and its bad inputs read one folder of bench runs,
+# which each make of theirs would empty and fill again. Side by side, a run
+# of one once lost its verdict to the other's, so the bad inputs wait for
+# the judge's step (see Order) and take its runs as they are.
+CI_SETTINGS_eco-legacy-scripts := -o $(ECO_LEGACY_DIR)/runs.txt
+
 # The lane's bad inputs are made from the grade's lane, in a folder of
 # their own.
 CI_LANE_CHECKS := $(CHECK_REV3_INPUTS) 'CHECK_LANE_CONSTRAINTS=$(CHECK_REV3_LANE_SDC)' CHECKS_DIR=$(CI_DIR)/checks
@@ -464,6 +470,7 @@ ci-floorplan-missing:
 # Order
 # ----------------------------------------------------------------------------
 ci-step-rev3-src: ci-step-rev2-src
+ci-step-eco-legacy-scripts: ci-step-eco-legacy
 ci-step-layout-top-rev3: ci-step-lane-final-rev3
 ci-step-ci-flow-rev3: ci-step-layout-top-rev3
 ci-step-equiv-rev3-dpd_top ci-step-rev3-limits-scripts: ci-step-ci-flow-rev3

@@ -84,32 +84,27 @@ eco-sim: $(ECO_DESIGN)
 
 # The release 1.0 bench on the patched RTL. Its runs must print exactly the
 # errors that the committed list names, and pass where it names none.
-# The judge and its bad inputs each run the bench in a folder of their own:
-# CI makes them in two makes side by side, and one shared folder, emptied by
-# each, once gave a run that ended without a verdict.
-ECO_LEGACY_SCRIPTS_DIR := $(ECO_LEGACY_DIR)-scripts
-
-$(ECO_LEGACY_DIR)/runs.txt $(ECO_LEGACY_SCRIPTS_DIR)/runs.txt: $(ECO_DESIGN) FORCE
-	@mkdir -p $(@D)
+$(ECO_LEGACY_DIR)/runs.txt: $(ECO_DESIGN) FORCE
+	@mkdir -p $(ECO_LEGACY_DIR)
 	@{ python3 scripts/design_list.py $(ECO_DESIGN) files; printf '%s\n' $(SIM_MODELS); \
-	   python3 scripts/design_list.py designs/dpd_top.json bench.files; } | awk '!seen[$$0]++' > $(@D)/files.f
-	@$(call eco_runs,$(@D)/files.f,designs/dpd_top.json,$(@D))
+	   python3 scripts/design_list.py designs/dpd_top.json bench.files; } | awk '!seen[$$0]++' > $(ECO_LEGACY_DIR)/files.f
+	@$(call eco_runs,$(ECO_LEGACY_DIR)/files.f,designs/dpd_top.json,$(ECO_LEGACY_DIR))
 
 eco-legacy: $(ECO_LEGACY_DIR)/runs.txt
 	@python3 eco/legacy_check.py $(ECO_DIFFERENCES) $<
 
 # The judge must fail on a difference that the list lacks and on a listed
 # one that did not happen.
-eco-legacy-scripts: $(ECO_LEGACY_SCRIPTS_DIR)/runs.txt
-	@sed '0,/^test=/{/^test=/d}' $(ECO_DIFFERENCES) > $(ECO_LEGACY_SCRIPTS_DIR)/unlisted.txt
-	@if python3 eco/legacy_check.py $(ECO_LEGACY_SCRIPTS_DIR)/unlisted.txt $< > $(ECO_LEGACY_SCRIPTS_DIR)/unlisted.log; then \
+eco-legacy-scripts: $(ECO_LEGACY_DIR)/runs.txt
+	@sed '0,/^test=/{/^test=/d}' $(ECO_DIFFERENCES) > $(ECO_LEGACY_DIR)/unlisted.txt
+	@if python3 eco/legacy_check.py $(ECO_LEGACY_DIR)/unlisted.txt $< > $(ECO_LEGACY_DIR)/unlisted.log; then \
 	  echo "eco-legacy-scripts: legacy_check.py passed a difference that is not listed"; exit 1; fi
-	@grep -q 'FAIL: .*not listed' $(ECO_LEGACY_SCRIPTS_DIR)/unlisted.log
+	@grep -q 'FAIL: .*not listed' $(ECO_LEGACY_DIR)/unlisted.log
 	@{ cat $(ECO_DIFFERENCES); printf 'test=update\tring: register 0006 reads 00000001, expected 00000000 (mask ffffffff)\n'; } \
-	  > $(ECO_LEGACY_SCRIPTS_DIR)/extra.txt
-	@if python3 eco/legacy_check.py $(ECO_LEGACY_SCRIPTS_DIR)/extra.txt $< > $(ECO_LEGACY_SCRIPTS_DIR)/extra.log; then \
+	  > $(ECO_LEGACY_DIR)/extra.txt
+	@if python3 eco/legacy_check.py $(ECO_LEGACY_DIR)/extra.txt $< > $(ECO_LEGACY_DIR)/extra.log; then \
 	  echo "eco-legacy-scripts: legacy_check.py passed a listed difference that did not happen"; exit 1; fi
-	@grep -q 'FAIL: .*did not happen' $(ECO_LEGACY_SCRIPTS_DIR)/extra.log
+	@grep -q 'FAIL: .*did not happen' $(ECO_LEGACY_DIR)/extra.log
 	@echo "eco-legacy-scripts: legacy_check.py failed on both bad lists"
 
 # The ring and update runs must each fail on the deliberate test change that
