@@ -64,7 +64,11 @@ for module in "${modules[@]}"; do
 done
 
 status=0
-(cd "$out" && timeout "$timeout_s" sby -f "$proof.sby" > sby.log 2>&1) || status=$?
+# The proof takes no job slots from a make that calls it, and runs its
+# tasks two at a time: under a make of several jobs, a second task waited
+# for another job of that make to end, and the wait counted into the
+# time-out (567 s of a 575 s CI step).
+(cd "$out" && env -u MAKEFLAGS -u MFLAGS timeout "$timeout_s" sby -j 2 -f "$proof.sby" > sby.log 2>&1) || status=$?
 tasks=$(sed -n '/^\[tasks\]/,/^\[/p' "$here/$proof.sby" | grep -cE '^[a-z_]+$' || true)
 (( tasks > 0 )) || tasks=1
 verdicts=$(grep -oE 'DONE \((PASS|FAIL|UNKNOWN|TIMEOUT|ERROR)' "$out/sby.log" | sed 's/DONE (//' || true)

@@ -61,7 +61,11 @@ fi
 sed "s/\\b$module\\b/${module}_mutant/g" "$out/tree/$target" > "$out/${module}_mutant.sv"
 
 status=0
-(cd "$out" && timeout "$timeout_s" sby -f "$proof.sby" > sby.log 2>&1) || status=$?
+# The proof takes no job slots from a make that calls it, and runs its
+# tasks two at a time: under a make of several jobs, a second task waited
+# for another job of that make to end, and the wait counted into the
+# time-out (567 s of a 575 s CI step).
+(cd "$out" && env -u MAKEFLAGS -u MFLAGS timeout "$timeout_s" sby -j 2 -f "$proof.sby" > sby.log 2>&1) || status=$?
 verdict=$(grep -E 'DONE \((PASS|FAIL|UNKNOWN|TIMEOUT|ERROR)' "$out/sby.log" | tail -1 || true)
 echo "prove: $proof with $(basename "$patch_file"): ${verdict#*] }"; [[ -n $verdict ]] || echo "prove: no verdict (exit $status)"
 
