@@ -213,6 +213,7 @@ Run     Level          Checks                    WNS (ps)    Hold (ps)  Power mW
 109     dpd_top_rev3   full, release             +25.0       +4.7       498.73     7,174          r13_rev3_closure
 110     dpd_top_eco1   full, release 3.0 run     +20.4       +4.0       643.85     7,084          r13_rev3_closure
 111     dpd_top_rev2   full, release 3.0 run     +18.9       +5.2       465.02     6,971          r13_rev3_closure
+112     dpd_lane_rev3  full, comment corrected   +11.7       +9.2       51.49      3,532          r13_rev3_closure
 ======  =============  ========================  ==========  =========  =========  =============  ===========
 
 For runs 95 to 98 the slack columns give the mutants caught of 30 and of

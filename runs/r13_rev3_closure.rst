@@ -324,6 +324,53 @@ Step                       Time        In the run          Result
    ci: 1032 s in all
    ci: 62 passed, 0 failed
 
+CI of commit 6916541 then failed one of its 62 steps after 1,072 s:
+``eco-legacy`` printed a run of ECO 1's legacy bench that ended without a
+verdict. ``eco-legacy`` and ``eco-legacy-scripts`` both make one folder of
+those runs, which each empties first, and CI runs the two in two makes
+side by side: both steps' logs held the lines of both makes' runs. A fix
+that gave each step a folder of its own changed ``eco/eco.mk``, a released
+file, and CI of commit 3064dd0 failed ``check-frozen`` and
+``check-frozen-scripts`` on it. CI now starts ``eco-legacy-scripts`` after
+``eco-legacy`` and hands it the judge's runs as they are (``make -o``), and
+the released file is as released again.
+
+CI of that commit, 677443f, passed all 62 steps in 1,119 s, and its
+``formal-lane-scripts`` took 575 s: the second task of the proof
+``lane_write_gate`` on ``lane_mutant_write_gate_closed`` began its
+engines 567 s after the first had ended, for 7 s of process time in all.
+The proof tool takes job slots from the make that calls it, and under
+CI's make of five jobs each slot was held by another step; this is the
+wait that had run past 150 s in the first run. The proofs now leave the
+make's slots alone and run two tasks at a time. With one at a time, the
+same proof's second task never began and the proof ended at its
+time-out, which failed it. Beside a make slot held for the whole run, the
+twelve proof targets of all revisions then ended in 4 minutes.
+
+CI of commit ecdc333, with both fixes, ran alone and passed all 62 steps
+in 1,198 s. Its chain and its longest other steps are listed in the
+following table.
+
+=========================  ==========  ==================  ========================================
+Step                       Time        In the run          Result
+=========================  ==========  ==================  ========================================
+``ci-lane-pins``           8 s         1 to 9 s            passed
+``lane-final-rev3``        255 s       9 to 264 s          passed
+``layout-top-rev3``        47 s        264 to 311 s        passed
+``ci-flow-rev3``           879 s       311 to 1,190 s      passed, no DRC, no negative slack
+``equiv-rev3-dpd_top``     7 s         1,190 to 1,197 s    passed, equivalent
+``rev3-limits-scripts``    8 s         1,190 to 1,198 s    passed
+``rev2-bench-dpd_top``     1,013 s     9 to 1,022 s        passed
+``formal-lane-scripts``    15 s        500 to 515 s        passed
+``eco-legacy``             11 s        695 to 706 s        passed
+``eco-legacy-scripts``     1 s         890 to 891 s        passed
+=========================  ==========  ==================  ========================================
+
+.. code-block:: text
+
+   ci: 1198 s in all
+   ci: 62 passed, 0 failed
+
 6 Release 3.0
 =============
 
@@ -428,3 +475,12 @@ section 5.1). The two small delay cells on the longest path from
 functional mode asks for them, not the scan shift. The lane timing
 file's comment and R12, section 5.1, which said the ports need no hold
 buffers, are corrected.
+
+With the corrected comment in the lane's timing file, the lane's full
+sign-off ran again on the same build (run 112, without ``--record``) and
+gave run 103's figures in 424 s:
+
+.. code-block:: text
+
+   figures: ... power_mw=51.487 period_ns=0.6666 setup_slack_ns=0.011738 hold_slack_ns=0.009221 ... standard_cell_power_mw=22.246
+   SIGNOFF PASS dpd_lane_rev3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
