@@ -108,9 +108,12 @@ bits.
 ``sysref`` is a pulse. Its rising edge is the first edge c at which it is
 sampled high after having been sampled low. After each reset of clk_dsp,
 and after each re-arm of a lane, the first such edge S sets that lane's
-phase: clk_linkL then rises at edges S + 8 + 2k. The lane's phase is taken
-when its clk_link has risen once in that phase, and ``sinL_tready`` rises
-at the edge after.
+phase: clk_linkL then rises at edges S + 8 + 2k. S counts from the first
+edge that samples ``rst_dsp_n`` high (the edge before it may count too)
+or, after a re-arm, from the 17th edge after the last one at which
+``sinL_tready`` was high; PHASE_LOCKED reads 0 from the re-arm until then.
+The lane's phase is taken when its clk_link has risen once in that phase,
+and ``sinL_tready`` rises at the edge after.
 
 Later SYSREF rising edges S' are only compared. If S' - S is odd, the bit
 of that lane in PHASE_ERROR is set and stays set until written with 1; the
@@ -122,7 +125,9 @@ pipeline drains, and only then takes the next SYSREF rising edge as its S.
 Every sample accepted before the re-arm reaches the link.
 
 Between a reset and the first phase, clk_linkL runs in a free phase with
-``soutL_valid`` low. While ``rst_dsp_n`` is low, ``soutL_clk`` is held low.
+``soutL_valid`` low. ``soutL_clk`` stops low within five clk_dsp edges
+after ``rst_dsp_n`` falls and rises again at the fourth or fifth edge after
+it rises.
 
 4 Kernel switching
 ==================
@@ -140,7 +145,8 @@ idle half holds beam b. The live half then flips at slot n, and the blend
 weight for slot n+k (k from 0) is w = min(32, (k+1) step), where step is
 the blend step of the new set, except that step 0 and a flip from a half
 that is not valid give w = 32 from slot n on. The blend is done at the
-first slot with w = 32.
+first slot with w = 32. An accepted tag also clears ``kst_ready`` in its
+cycle.
 
 A tag is refused when ``kst_ready`` is clear or the idle half holds another
 beam, and also during a blend. A refused tag clears ``kst_ready`` in the
@@ -177,7 +183,12 @@ The entry fetched is:
   accepted;
 * after a refusal of beam b, the entry after the first entry with beam b
   among the 32 that follow the last one fetched, or the last one fetched
-  again if none has beam b.
+  again if none has beam b. Before the first fetch after a reset or an
+  enable, entry 0 counts as the last one fetched.
+
+The sequencer reads an entry's set, beam and step once, for its fetch, and
+the last-entry flag of the accepted entry again when it chooses the next
+entry; a ring write acts on the next read.
 
 When several events meet, the latest wins: a refusal during a search
 restarts it with the new beam, and a refusal in the cycle of a fetch start
@@ -196,8 +207,10 @@ A missing tag therefore costs one dwell, and a repeated tag of the current
 beam costs none. A stray tag of another beam costs its own dwell and the
 next one.
 
-The shortest legal dwell is 128 samples: after an accepted tag, and after a
-refused one, the idle half is ready again within 128 clk_dsp cycles.
+The shortest legal dwell is 128 samples: after an accepted tag the idle
+half is ready again within 128 clk_dsp cycles, and after a refused one
+within 128 cycles of the refusal or, when a fill was running or starting
+then, of the end of that fill's own 128 cycles.
 
 5 Telemetry reports
 ===================
@@ -219,7 +232,9 @@ Bits       Field       Meaning
 
 Reports are applied to the kernel store in the order accepted, one at a
 time: each is read, changed in one tap field and written back before the
-next is read. A report that is accepted is applied exactly once, unless a
+next is read. A report is applied within 24 clk_dsp cycles of its
+acceptance, plus 10 for each report accepted before it and not yet
+applied. A report that is accepted is applied exactly once, unless a
 reset of either domain comes before it is applied (section 8).
 
 The FIFO between the port and the store holds 16 reports. While clk_dsp
@@ -247,13 +262,18 @@ Byte  Content
 ====  ======================================================================
 
 Every byte and frame bit leaves on ``ring_out_data`` and
-``ring_out_frame`` exactly 8 clk_ring cycles after it arrived. Packets for
-other addresses and bytes outside packets pass unchanged. For its own
+``ring_out_frame`` exactly 8 clk_ring cycles after it arrived. A byte
+sampled at clk_ring edge k is sampled by the next node at edge k+8. Packets
+for other addresses and bytes outside packets pass unchanged. A packet sent
+to the node has bits 7 and 6 of its command byte clear. For its own
 address the node forwards the packet with bit 7 set after doing the access;
 a read replaces bytes 4 to 7 with the register's value. When the access
 cannot be done (the previous one has not ended, or the clk_dsp side is in
 reset), the node sets bit 6 instead and leaves the other bytes unchanged.
-A frame bit inside a packet abandons it and starts a new one.
+A packet sent to the node whose first byte arrives 20 or more clk_ring
+cycles after the previous access was launched (byte 3 of a read, byte 7 of
+a write) is not refused for that access while clk_dsp runs at its rated
+frequency. A frame bit inside a packet abandons it and starts a new one.
 
 6.2 Registers
 -------------
@@ -277,6 +297,9 @@ Address                  Name            Access  Reset       Content
 0x4000 + 0x100 s + 4e+t  STORE           RO      .           bits 27:0 hold tap t of entry e of set s
 =======================  ==============  ======  ==========  ==========================================
 
+In LANE_ENABLE, PHASE_ERROR, PHASE_LOCKED and LANE_STATUS, bits that the
+table does not list read 0 and ignore writes.
+
 ID read 0x44500001 in revision 1.0, in which address 0x0006 was unmapped.
 TLM_SATURATED is new in revision 1.1.
 
@@ -287,15 +310,16 @@ report in which both parts clamp counts once. A sum that lands exactly on
 never count. Bits 31:16 read 0.
 
 The other counters wrap, but TLM_SATURATED holds at 0xFFFF. A read of
-LANE_COUNT, TLM_COUNT or TLM_SATURATED returns the count and clears it, and
-a write also clears TLM_COUNT and TLM_SATURATED; an event in the clearing
-cycle is kept, so the count restarts at 1. A write to PHASE_ERROR in the
-cycle of a new phase error leaves that bit set. STORE reads return zero in
-bits 31:28, and writes to STORE are answered and ignored. A schedule entry holds the set in bits 5:0, the beam in
-bits 10:8, the blend step in bits 21:16 (values above 32 act as 32) and
-the last-entry flag in bit 31. A read of an entry returns all 32 bits as
-last written, the bits outside these fields too. The schedule and the
-store are not cleared by any reset.
+LANE_COUNT, TLM_COUNT or TLM_SATURATED returns the count and clears it. A
+write to TLM_COUNT or TLM_SATURATED clears that register alone; a write to
+LANE_COUNT is ignored. An event in the clearing cycle is kept, so the count
+restarts at 1. A write to PHASE_ERROR in the cycle of a new phase error
+leaves that bit set. STORE reads return zero in bits 31:28, and writes to
+STORE are answered and ignored. A schedule entry holds the set in bits 5:0,
+the beam in bits 10:8, the blend step in bits 21:16 (values above 32 act
+as 32) and the last-entry flag in bit 31. A read of an entry returns all
+32 bits as last written, the bits outside these fields too. The schedule
+and the store are not cleared by any reset.
 
 7 Shared resources and ordering
 ===============================
@@ -350,9 +374,11 @@ A reset of one domain alone has these effects in the others:
   Lanes and the ring are not affected. The reports that it drops are never
   applied, so neither TLM_COUNT nor TLM_SATURATED counts them, and neither
   register is cleared.
-* ``rst_ring_n``: the ring output is idle (frame low, data zero) during the
-  reset and for 8 cycles after; an access that had reached the clk_dsp side
-  completes there, and its answer is dropped.
+* ``rst_ring_n``: the ring output is idle (frame low, data zero) from the
+  third clk_ring edge after the assertion until the tenth after the
+  release, and bytes that arrive at the first two edges after the release
+  are dropped. An access that had reached the clk_dsp side completes there,
+  and its answer is dropped.
 
 The clk_tlm synchronizer is cleared by ``rst_tlm_n`` without a clock edge.
 A pulse of ``rst_tlm_n`` of any length, even while clk_tlm is stopped,

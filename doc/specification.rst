@@ -1272,7 +1272,7 @@ clk_tlm, clk_ring, clk_scan     2560 ps, 10 ns,     unchanged
 The port delays of the requirements (sample in 250 ps, sample out 700 ps,
 SYSREF 390 ps, telemetry 1.28 ns, ring 4 ns, scan 3 ns) are the partners'
 own delays and stay as they are, so SYSREF keeps 276.6 ps and sample out
-613.2 ps of their periods. The grade's constraints are files of their own
+633.2 ps of their periods. The grade's constraints are files of their own
 (``constraints/dpd_lane_rev3.*.sdc``, ``constraints/dpd_top_rev3.*.sdc``),
 and those of the earlier revisions are unchanged.
 
