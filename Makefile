@@ -31,6 +31,7 @@ include tools/tools.mk
 -include rev3/rev3.mk
 -include rev3/verify.mk
 -include rev3/overlaps.mk
+-include rev3/events.mk
 -include scripts/frozen.mk
 -include scripts/power.mk
 -include formal/formal.mk

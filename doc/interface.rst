@@ -151,9 +151,10 @@ cycle.
 A tag is refused when ``kst_ready`` is clear or the idle half holds another
 beam, and also during a blend. A refused tag clears ``kst_ready`` in the
 same cycle, keeps the live half, counts one refusal and reports its beam
-to the sequencer. A fetch that was running when the refusal came still
-completes, but leaves ``kst_ready`` clear, so that only a fetch started
-after the refusal makes the idle half ready again.
+to the sequencer. A fetch that was running when the refusal came, or whose
+``kctl_load`` arrives in the three cycles after it, still completes, but
+leaves ``kst_ready`` clear, so that only a fetch that the sequencer starts
+after it has seen the refusal makes the idle half ready again.
 
 4.2 Gains of a slot
 -------------------
@@ -198,10 +199,11 @@ its search and restarts it from entry 0; a fetch already started
 completes. Disabling a lane also clears both halves. Slots accepted before
 ``kctl_enable`` falls leave unchanged. The slot that may still be accepted
 in the cycle after it falls, and every slot until the first accepted tag
-after the lane is enabled again, leave valid with zero data. A fetch that
-runs across the disable completes but leaves ``kst_ready`` clear, and the
-lane no longer counts it as running once it is enabled again; the
-sequencer's own wait for an idle streamer covers it.
+after the lane is enabled again, leave valid with zero data, and a tag in
+the slot after the fall is refused and counted. A fetch that runs across
+the disable completes but leaves ``kst_ready`` clear, and the lane no
+longer counts it as running once it is enabled again; the sequencer's own
+wait for an idle streamer covers it.
 
 A missing tag therefore costs one dwell, and a repeated tag of the current
 beam costs none. A stray tag of another beam costs its own dwell and the

@@ -184,6 +184,12 @@ module lane_miter
 `else
 `define WEIGHT_LOAD(lane)
 `endif
+`ifdef LAUNCH_HOLD
+  // revision 3.0: refusals of the last three cycles, which hold back a load
+`define REFUSED_AGE(lane) , lane.u_kernel_switch.refused_age_q
+`else
+`define REFUSED_AGE(lane)
+`endif
 `define BOUNDARY(lane) {lane.reset_n_q, lane.sysref_q, lane.fch_valid_q, lane.fch_entry_q, \
     lane.fch_data_q, lane.kctl_load_q, lane.kctl_beam_q, lane.kctl_step_q, lane.kctl_enable_q, \
     lane.kctl_rearm_q, lane.in_valid_q, lane.in_tag_q, lane.in_beam_q, lane.in_sample_q, \
@@ -198,7 +204,7 @@ module lane_miter
     lane.u_kernel_switch.free_q, lane.u_kernel_switch.accepted_q, \
     lane.u_kernel_switch.refused_q, lane.u_kernel_switch.refused_beam_q, \
     lane.u_kernel_switch.blend_done_q, lane.u_kernel_switch.slot_live_q, \
-    lane.u_kernel_switch.slot_weight_q}
+    lane.u_kernel_switch.slot_weight_q `REFUSED_AGE(lane)}
 `define PHASE(lane) {lane.u_divider.divided_q, lane.u_link_phase.sysref_delay_q, \
     lane.u_link_phase.armed_q, lane.u_link_phase.drain_count_q, lane.u_link_phase.take_q, \
     lane.u_link_phase.taken_q, lane.u_link_phase.locked_q, lane.u_link_phase.ready_q, \

@@ -43,6 +43,12 @@ for module in "${modules[@]}"; do
   cp "$source/rtl/$module.sv" "$out/tree/rtl/"
 done
 
+# The copy's own defines, such as revision 3.0's launch hold, go on every
+# read line of the proof.
+if [[ -n ${PROOF_DEFINES:-} ]]; then
+  sed -i "s/read_slang /read_slang $PROOF_DEFINES /" "$out/$proof.sby"
+fi
+
 # The patch must apply exactly, so a stale patch stops the run.
 patch --batch --fuzz=0 --quiet -d "$out/tree" -p1 < "$patch_file"
 changed=0

@@ -156,6 +156,16 @@ module dwell_miter (
    && mutant.schedule_done_q == released.schedule_done_q
    && mutant.schedule_read_data_q == released.schedule_read_data_q;
 
+  // revision 3.0: recent launches and the entry fetched before the last one
+  logic same_launches;
+
+`ifdef LAUNCH_HOLD
+  assign same_launches = mutant.launch_age_q == released.launch_age_q
+                      && mutant.fetched_before_q == released.fetched_before_q;
+`else
+  assign same_launches = 1'b1;
+`endif
+
   assign same_epochs =
       mutant.epoch_q == released.epoch_q && mutant.ram_epoch_q == released.ram_epoch_q
    && mutant.read_epoch_q == released.read_epoch_q && mutant.entry_epoch_q == released.entry_epoch_q;
@@ -181,7 +191,11 @@ module dwell_miter (
    && released.element_count == 6'd0 && released.stream_address_q == 8'd0
    && released.mode_q == 2'd0 && released.search_beam_q == 3'd0
    && released.last_fetched_q == 8'd0 && !released.outstanding_q
-   && !released.fetch_request_q && !released.kctl_load_q && !released.schedule_done_q;
+   && !released.fetch_request_q && !released.kctl_load_q && !released.schedule_done_q
+`ifdef LAUNCH_HOLD
+   && released.launch_age_q == 3'd0
+`endif
+   ;
 
   logic first = 1'b1;
 
@@ -192,6 +206,7 @@ module dwell_miter (
       assume (reset_state);
       assume (same_state);
       assume (same_epochs);
+      assume (same_launches);
     end
   end
 

@@ -52,6 +52,12 @@ cp "$source/rtl/dpd_pkg.sv" "$source/rtl/dpd_clock_gate.sv" "$source/tb/cells/as
 cp "$released" "$out/"
 cp "$released" "$out/tree/rtl/"
 
+# The copy's own defines, such as revision 3.0's launch hold, go on every
+# read line of the proof.
+if [[ -n ${PROOF_DEFINES:-} ]]; then
+  sed -i "s/read_slang /read_slang $PROOF_DEFINES /" "$out/$proof.sby"
+fi
+
 # A patch that no longer applies exactly stops the run.
 patch --batch --fuzz=0 --quiet -d "$out/tree" -p1 < "$patch_file"
 if cmp -s "$released" "$out/tree/$target"; then
