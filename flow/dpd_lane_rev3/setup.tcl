@@ -31,8 +31,14 @@ source [file join [file dirname [info script]] recover.tcl]
 
 # Clusters of up to 64 registers a leaf. The tree builder's default, tuned
 # for timing at this period, took 90 buffers where revision 2.0 had 61, and
-# the lane's standard cells then missed their power goal by 0.4 mW.
-set clock_tree_options {-sink_clustering_size 64}
+# the lane's standard cells then missed their power goal by 0.4 mW. Its
+# default slew aim of 37.5 ps at the clock pins filled the leaves to about
+# 44 registers (89 buffers, 22.45 mW), so the aim is 50 ps, which fills
+# them to 64.
+# The root mux beside the clock pin must stay the port's one load, so the
+# tree builder clones no clock gate or mux: a clone of the root mux had put
+# a second cell on the port.
+set clock_tree_options {-sink_clustering_size 64 -max_slew 50 -no_gate_clones}
 
 # ============================================================================
 # Repair on the routed layout
