@@ -27,6 +27,16 @@ source [file join [file dirname [info script]] .. dpd_lane_rev3 recover.tcl]
 source [file join [file dirname [info script]] windows.tcl]
 
 # ============================================================================
+# Floorplan
+# ============================================================================
+
+# Each of lanes 4 to 7 takes this much of the south edge (um) for its
+# sample inputs, and their repeaters stand above that part of the edge in
+# the channel over lane 4.
+set sample_slice    12.96
+set sample_repeater BUFx12f_ASAP7_75t_SL
+
+# ============================================================================
 # Clock tree
 # ============================================================================
 
