@@ -321,9 +321,10 @@ CI_STEPS       := model $(addprefix bench-,$(LEVELS)) check-scripts flow-slack-s
                   rev2-pins-scripts rev2-gate-duty-scripts check-frozen check-frozen-scripts \
                   rev3-src $(addprefix rev3-bench-,$(LEVELS)) rev3-gates rev3-gates-scripts rev3-gates-mutants \
                   rev3-overlaps-miss rev3-overlaps-miss-scripts rev3-overlaps-own rev3-overlaps-own-scripts \
+                  rev3-events rev3-events-scripts rev3-events-mutant \
                   formal-lane-rev3 formal-lane-rev3-scripts formal-top-rev3 formal-top-rev3-scripts \
                   ci-lane-pins lane-final-rev3 rev3-pins equiv-rev3-dpd_lane check-lane-clocks-scripts \
-                  check-scan-shift-scripts layout-top-rev3 ci-flow-rev3 equiv-rev3-dpd_top rev3-limits-scripts \
+                  check-scan-shift-scripts layout-top-rev3 check-floorplan-rev3 ci-flow-rev3 equiv-rev3-dpd_top rev3-limits-scripts \
                   equiv-copies-scripts
 
 # Left out: the layouts of the released revisions with the checks that
@@ -342,7 +343,8 @@ CI_LEFT_OUT    := synth lane-final layout-top ci-flow ci-floorplan $(addprefix e
 # must start routing as soon as it is placed.
 CI_FIRST       := ci-lane-pins eco-src rev2-src rev3-src
 CI_CHAIN       := lane-final-rev3 layout-top-rev3 ci-flow-rev3 equiv-rev3-dpd_top rev3-limits-scripts
-CI_BESIDE      := rev3-pins equiv-rev3-dpd_lane check-lane-clocks-scripts check-scan-shift-scripts rev3-overlaps-own
+CI_BESIDE      := rev3-pins equiv-rev3-dpd_lane check-lane-clocks-scripts check-scan-shift-scripts rev3-overlaps-own \
+                  check-floorplan-rev3
 CI_OTHERS      := $(filter-out $(CI_FIRST) $(CI_CHAIN) $(CI_BESIDE),$(CI_STEPS))
 CI_BENCHES     := $(foreach prefix,rev3-bench- bench- rev2-bench-,$(prefix)dpd_top) eco-bench \
                   $(foreach prefix,rev3-bench- bench- rev2-bench-,$(prefix)dpd_lane)

@@ -63,12 +63,17 @@ $(foreach stage,place final,$(eval $(call layout_picture,$(stage))))
 # ============================================================================
 
 # Both levels are checked, and bad inputs made from each placed DEF must fail
-# for their own reasons.
+# for their own reasons. Release 1.0 placed the sample inputs of lanes 4 to 7
+# on the east edge, so its top is held to that side, which the check names
+# as a departure from the requirements.
+FLOORPLAN_TOP_SIDES := --east-samples
+
 check-floorplan: $(BUILD)/dpd_lane/place.odb $(BUILD)/dpd_top/place.odb
 	@failed=0; \
 	for level in dpd_lane dpd_top; do \
-	  $(PYTHON) scripts/check_floorplan.py $$level $(BUILD)/$$level/place.def || failed=1; \
-	  $(PYTHON) scripts/check_floorplan.py $$level $(BUILD)/$$level/place.def \
+	  sides=; test $$level = dpd_lane || sides="$(FLOORPLAN_TOP_SIDES)"; \
+	  $(PYTHON) scripts/check_floorplan.py $$level $(BUILD)/$$level/place.def $$sides || failed=1; \
+	  $(PYTHON) scripts/check_floorplan.py $$level $(BUILD)/$$level/place.def $$sides \
 	    --bad-inputs $(BUILD)/$$level/bad_inputs || failed=1; \
 	done; \
 	exit $$failed

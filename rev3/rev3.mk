@@ -178,7 +178,8 @@ CHECK_REV3_INPUTS   = CHECKS_DIR=$(CHECK_REV3_DIR) CHECK_LAYOUTS= \
                         CHECK_DATABASE_$(level)=$(REV3_LAYOUT_$(level))/final.odb \
                         CHECK_DEF_$(level)=$(REV3_LAYOUT_$(level))/final.def) \
                       CHECK_LANE_VIEWS=$(REV3_LAYOUT_dpd_lane) LAYOUT_LANE=$(CURDIR)/$(REV3_LAYOUT_dpd_lane) \
-                      FLAT_REVISION=_rev3 FLAT_LANE_BUDGETS=$(CURDIR)/signoff/dpd_lane_rev3.timing.toml
+                      FLAT_REVISION=_rev3 FLAT_LANE_BUDGETS=$(CURDIR)/signoff/dpd_lane_rev3.timing.toml \
+                      CHECK_FLOORPLAN_SIDES=
 CHECK_REV3_LANE_SDC = LAYOUT_SDC=$(CURDIR)/constraints/dpd_lane_rev3.func.sdc \
                       LAYOUT_SHIFT_SDC=$(CURDIR)/constraints/dpd_lane_rev3.shift.sdc
 CHECK_REV3_TOP_SDC  = LAYOUT_SDC=$(CURDIR)/constraints/dpd_top_rev3.func.sdc \
@@ -203,6 +204,24 @@ check-rev3:
 	fi; \
 	echo "check-rev3: $$failed checks failed after $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Floorplan of the placed top
+# ============================================================================
+# The placed top against the floorplan targets with the port sides of the
+# requirements, and the bad inputs made from its DEF
+.PHONY: check-floorplan-rev3
+CHECK_REV3_FLOORPLAN := $(CHECK_REV3_DIR)/floorplan_place
+
+check-floorplan-rev3: $(REV3_LAYOUT_dpd_top)/place.odb
+	@mkdir -p $(CHECK_REV3_FLOORPLAN)
+	@failed=0; \
+	$(PYTHON) scripts/check_floorplan.py dpd_top $(REV3_LAYOUT_dpd_top)/place.def \
+	  --lef $(REV3_LAYOUT_dpd_lane)/dpd_lane.lef | tee $(CHECK_REV3_FLOORPLAN)/dpd_top.txt || failed=1; \
+	$(PYTHON) scripts/check_floorplan.py dpd_top $(REV3_LAYOUT_dpd_top)/place.def \
+	  --lef $(REV3_LAYOUT_dpd_lane)/dpd_lane.lef --bad-inputs $(CHECK_REV3_FLOORPLAN)/bad_inputs \
+	  | tee $(CHECK_REV3_FLOORPLAN)/bad_inputs.txt || failed=1; \
+	exit $$failed
 
 # ============================================================================
 # Lane pins

@@ -38,8 +38,35 @@ TARGETS = {
         "macros": {"fakeram_256x128": 16, "fakeram7_256x32": 8, "dpd_lane": 8},
         "channel_max_um": 10.0,
         "south_spine_min_um": 17.0,
+        "port_sides": {
+            "samples_west": ("sample inputs of lanes 0 to 3 (sin0_* to sin3_*)",
+                             ["sin0_*", "sin1_*", "sin2_*", "sin3_*"], "west"),
+            "samples_south": ("sample inputs of lanes 4 to 7 (sin4_* to sin7_*)",
+                              ["sin4_*", "sin5_*", "sin6_*", "sin7_*"], "south"),
+            "sample_outputs": ("sample outputs (sout0_* to sout7_*)",
+                               [f"sout{lane}_*" for lane in range(8)], "inner"),
+            "north": ("SYSREF, telemetry and ring (sysref, tlm_*, ring_*, their clocks and resets)",
+                      ["sysref", "tlm_*", "clk_tlm", "rst_tlm_n", "ring_*", "clk_ring", "rst_ring_n"], "north"),
+        },
     },
 }
+
+# Releases 1.0, 1.1 and 2.0 place lanes 4 to 7's sample inputs on the east
+# edge beside their lanes.
+RELEASED_SIDES = {"samples_south": "east"}
+
+EDGE_NAMES = {
+    "west": "the west edge of the north-west arm",
+    "south": "the south edge of the south-east arm",
+    "east": "the east edge of the south-east arm",
+    "north": "the north edge of the north-west arm",
+    "inner": "the inner edges at the link quadrant",
+    "inner east": "the inner edge facing east",
+    "inner north": "the inner edge facing north",
+    "corner west": "the west edge of the corner quadrant",
+    "corner south": "the south edge of the corner quadrant",
+}
+PIN_EDGE_TOLERANCE_UM = 0.5
 
 ROW_PIECE_MIN_UM = 14.0
 
@@ -216,6 +243,49 @@ def overlaps(first, second, tolerance=1e-4):
             and first[1] < second[3] - tolerance and second[1] < first[3] - tolerance)
 
 
+def l_outline(points):
+    """Bounding box and notch corner of an L whose notch is the north-east
+    quadrant."""
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    west, south, east, north = min(xs), min(ys), max(xs), max(ys)
+    inner = [(x, y) for x, y in points if west < x < east and south < y < north]
+    if len(points) != 6 or len(inner) != 1:
+        raise CheckError(f"DIEAREA is not an L ({len(points)} corners)")
+    notch_x, notch_y = inner[0]
+    expected = {(west, south), (east, south), (east, notch_y), (notch_x, notch_y), (notch_x, north), (west, north)}
+    if set(points) != expected:
+        raise CheckError("DIEAREA is an L whose notch is not the north-east quadrant")
+    return west, south, east, north, notch_x, notch_y
+
+
+def edge_of(x, y, outline):
+    """The edge of the L on which a pin lies, or None."""
+    west, south, east, north, notch_x, notch_y = outline
+    near = PIN_EDGE_TOLERANCE_UM
+
+    def between(value, low, high):
+        return low - near <= value <= high + near
+
+    if abs(x - west) <= near and between(y, notch_y, north):
+        return "west"
+    if abs(y - south) <= near and between(x, notch_x, east):
+        return "south"
+    if abs(x - east) <= near and between(y, south, notch_y):
+        return "east"
+    if abs(y - north) <= near and between(x, west, notch_x):
+        return "north"
+    if abs(x - notch_x) <= near and between(y, notch_y, north):
+        return "inner east"
+    if abs(y - notch_y) <= near and between(x, notch_x, east):
+        return "inner north"
+    if abs(x - west) <= near and between(y, south, notch_y):
+        return "corner west"
+    if abs(y - south) <= near and between(x, west, notch_x):
+        return "corner south"
+    return None
+
+
 def layer_index(name):
     if name not in LAYER_ORDER:
         raise CheckError(f"layer {name} is not a routing layer")
@@ -343,6 +413,52 @@ def check_lane_pins(design, targets, report):
             wrong.append(name)
     report.check(not wrong, "sample-in and scan pins on the west edge, all others on the east edge"
                  + (f" ({len(wrong)} wrong, such as {wrong[0]})" if wrong else ""))
+
+
+def bus_name(name):
+    return re.sub(r"\[\d+\]$", "", name)
+
+
+def check_top_pins(design, targets, east_samples, report, quiet=False):
+    outline = l_outline(design["die"])
+    signals = {name: shapes for name, shapes in design["pins"].items() if shapes[0]["use"] == "SIGNAL"}
+    sided = set()
+    for key, (label, patterns, side) in targets["port_sides"].items():
+        departure = east_samples and key in RELEASED_SIDES
+        if departure:
+            side = RELEASED_SIDES[key]
+        ports = sorted(name for name in signals
+                       if any(fnmatch.fnmatch(bus_name(name), pattern) for pattern in patterns))
+        sided.update(ports)
+        missing = [pattern for pattern in patterns
+                   if not any(fnmatch.fnmatch(bus_name(name), pattern) for name in ports)]
+        wrong = []
+        for name in ports:
+            for shape in signals[name]:
+                edge = edge_of(shape["x"], shape["y"], outline)
+                if edge is None or not edge.startswith(side):
+                    wrong.append((name, edge or "inside the die"))
+                    break
+        text = f"{label}, {len(ports)} ports, on {EDGE_NAMES[side]}"
+        if departure:
+            text += (" (released layout with lanes 4 to 7's sample inputs on the east edge,"
+                     " a departure from the requirements, which place them on the south edge)")
+        if missing:
+            text += f" (no port matches {missing[0]})"
+        if wrong:
+            text += f" ({len(wrong)} elsewhere, such as {wrong[0][0]} on {EDGE_NAMES.get(wrong[0][1], wrong[0][1])})"
+        report.check(not missing and not wrong, text)
+
+    # Ports that the requirements give no side are reported, not judged.
+    free = {}
+    for name, shapes in signals.items():
+        if name not in sided:
+            edge = edge_of(shapes[0]["x"], shapes[0]["y"], outline) or "inside the die"
+            free.setdefault((bus_name(name), edge), []).append(name)
+    if not quiet:
+        for (bus, edge), names in sorted(free.items()):
+            count = f", {len(names)} bits" if len(names) > 1 or names[0] != bus else ""
+            print(f"note  {bus}{count} on {EDGE_NAMES.get(edge, edge)}, no side required")
 
 
 def check_top_lanes(design, sizes, targets, report):
@@ -483,7 +599,7 @@ def trace_chains(design, pins_of, targets, report):
                  f"every scan flop on a chain ({len(in_chain)} of {len(scan_flops)})")
 
 
-def run_checks(level, def_file, setup_file, lefs, quiet=False):
+def run_checks(level, def_file, setup_file, lefs, quiet=False, east_samples=False):
     targets = TARGETS[level]
     report = Report(quiet)
     try:
@@ -507,6 +623,7 @@ def run_checks(level, def_file, setup_file, lefs, quiet=False):
         else:
             check_top_lanes(design, sizes, targets, report)
             check_bank_pairs(design, sizes, report)
+            check_top_pins(design, targets, east_samples, report, quiet)
         trace_chains(design, pins_of, targets, report)
     except (CheckError, KeyError, ValueError, IndexError) as error:
         report.check(False, f"cannot check {level}: {error}")
@@ -535,23 +652,53 @@ def drop_nets(text):
     return re.sub(r"^NETS \d+ ;.*?^END NETS\n", "", text, flags=re.S | re.M)
 
 
+def move_port(port, side):
+    """A change that moves one port of the top to the middle of an edge."""
+    def change(text):
+        die = re.search(r"^DIEAREA (.*?) ;", text, re.M)
+        if not die:
+            raise CheckError("DEF has no DIEAREA")
+        points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+        west, south, east, north, notch_x, notch_y = l_outline(points)
+        x, y = {"west": (west + 42, (notch_y + north) // 2),
+                "south": ((notch_x + east) // 2, south + 42),
+                "east": (east - 42, (south + notch_y) // 2),
+                "north": ((west + notch_x) // 2, north - 42)}[side]
+        pattern = re.compile(rf"(- {re.escape(port)} .*?\+ (?:PLACED|FIXED) \( )-?\d+ -?\d+( \) \w+)", re.S)
+        return pattern.sub(lambda match: f"{match.group(1)}{x} {y}{match.group(2)}", text, count=1)
+    return change
+
+
 # name, change, words of the failure that it must cause
 BAD_INPUTS = {
     "dpd_lane": [("one pin moved to the other edge", move_pin_across, "west edge"),
                  ("no NETS section", drop_nets, "NETS is missing")],
     "dpd_top": [("lane 4 turned to N", turn_lane, "4 to 7 in orientation FN"),
-                ("no NETS section", drop_nets, "NETS is missing")],
+                ("no NETS section", drop_nets, "NETS is missing"),
+                ("sout2_valid moved to the north edge", move_port("sout2_valid", "north"),
+                 "on the inner edges at the link quadrant"),
+                ("tlm_tvalid moved to the west edge", move_port("tlm_tvalid", "west"),
+                 "on the north edge of the north-west arm")],
+}
+
+# A sample input of lane 5 on the edge that the sides in force forbid
+SAMPLE_BAD_INPUTS = {
+    False: ("sin5_tdata[0] moved to the east edge", move_port("sin5_tdata[0]", "east"),
+            "on the south edge of the south-east arm"),
+    True: ("sin5_tdata[0] moved to the south edge", move_port("sin5_tdata[0]", "south"),
+           "on the east edge of the south-east arm"),
 }
 
 
-def check_bad_inputs(level, def_file, setup_file, lefs, scratch):
+def check_bad_inputs(level, def_file, setup_file, lefs, scratch, east_samples=False):
     """Each bad input derived from a placed DEF, and a missing DEF, must fail
     for its own reason."""
     os.makedirs(scratch, exist_ok=True)
     with open(def_file) as handle:
         good = handle.read()
     cases = [("a missing DEF", os.path.join(scratch, "missing.def"), "is missing")]
-    for index, (name, mutate, reason) in enumerate(BAD_INPUTS[level]):
+    changes = BAD_INPUTS[level] + ([SAMPLE_BAD_INPUTS[east_samples]] if level == "dpd_top" else [])
+    for index, (name, mutate, reason) in enumerate(changes):
         bad = mutate(good)
         if bad == good:
             raise CheckError(f"bad input '{name}' changed nothing")
@@ -561,7 +708,7 @@ def check_bad_inputs(level, def_file, setup_file, lefs, scratch):
         cases.append((name, path, reason))
     failed = 0
     for name, path, reason in cases:
-        report = run_checks(level, path, setup_file, lefs, quiet=True)
+        report = run_checks(level, path, setup_file, lefs, quiet=True, east_samples=east_samples)
         caught = [text for text in report.failures if reason in text]
         if caught:
             print(f"pass  {name} fails: {caught[0]}")
@@ -579,7 +726,11 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="further LEF files")
     parser.add_argument("--bad-inputs", metavar="FOLDER",
                         help="derive bad inputs from the DEF in FOLDER and expect each to fail")
+    parser.add_argument("--east-samples", action="store_true",
+                        help="hold sin4_* to sin7_* to the east edge, where the released layouts place them")
     args = parser.parse_args()
+    if args.east_samples and args.level != "dpd_top":
+        parser.error("--east-samples applies to dpd_top only")
 
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     setup_file = args.setup or os.path.join(root, "flow", args.level, "setup.tcl")
@@ -589,13 +740,13 @@ def main():
                                  "dpd_lane", "dpd_lane.lef"))
     if args.bad_inputs:
         try:
-            failed = check_bad_inputs(args.level, args.def_file, setup_file, lefs, args.bad_inputs)
+            failed = check_bad_inputs(args.level, args.def_file, setup_file, lefs, args.bad_inputs, args.east_samples)
         except (CheckError, OSError) as error:
             print(f"FAIL  bad inputs of {args.level}: {error}")
             failed = 1
         print(f"check_floorplan bad inputs {args.level}: {'0 failed' if not failed else f'{failed} failed'}")
         return 1 if failed else 0
-    report = run_checks(args.level, args.def_file, setup_file, lefs)
+    report = run_checks(args.level, args.def_file, setup_file, lefs, east_samples=args.east_samples)
     print(f"check_floorplan {args.level}: {report.passes} passed, {len(report.failures)} failed")
     return 1 if report.failures else 0
 

@@ -284,14 +284,20 @@ check-cells-top: $(CHECK_LAYOUTS)
 	  | tee $(CHECKS_DIR)/cells/dpd_top.txt
 
 # The routed DEF against the floorplan and scan targets, and the bad inputs
-# made from it
+# made from it. The released tops hold the sample inputs of lanes 4 to 7 on
+# the east edge, and the report names this as a departure from the
+# requirements. A top held to the requirements sets CHECK_FLOORPLAN_SIDES
+# empty.
+CHECK_FLOORPLAN_SIDES  ?= --east-samples
+
 check-floorplan-top: $(CHECK_LAYOUTS)
 	@mkdir -p $(CHECKS_DIR)/floorplan
 	@failed=0; \
 	$(PYTHON) scripts/check_floorplan.py dpd_top $(CHECK_DEF_dpd_top) --lef $(CHECK_LANE_VIEWS)/dpd_lane.lef \
-	  | tee $(CHECKS_DIR)/floorplan/dpd_top.txt || failed=1; \
+	  $(CHECK_FLOORPLAN_SIDES) | tee $(CHECKS_DIR)/floorplan/dpd_top.txt || failed=1; \
 	$(PYTHON) scripts/check_floorplan.py dpd_top $(CHECK_DEF_dpd_top) --lef $(CHECK_LANE_VIEWS)/dpd_lane.lef \
-	  --bad-inputs $(CHECKS_DIR)/floorplan/bad_inputs | tee $(CHECKS_DIR)/floorplan/bad_inputs.txt || failed=1; \
+	  $(CHECK_FLOORPLAN_SIDES) --bad-inputs $(CHECKS_DIR)/floorplan/bad_inputs \
+	  | tee $(CHECKS_DIR)/floorplan/bad_inputs.txt || failed=1; \
 	exit $$failed
 
 # ============================================================================
