@@ -15,7 +15,10 @@ remove_unnamed_hold_buffers
 # Root muxes
 # ============================================================================
 
-# Each root mux sits at its clock port in the fastest flavor.
+# Each root mux sits at its clock port in the fastest flavor. Its select
+# inverter, a fixed cell of the mux wrapper that repair leaves alone, goes
+# beside it: left where the placer had put it, the inverter of the clk_dsp
+# mux drove 135 um of wire and its slew reached 343.6 ps at SS.
 foreach mux_name $clock_muxes {
   set mux [$block findInst $mux_name]
   set port_net [[iterm_named $mux A1] getNet]
@@ -23,6 +26,8 @@ foreach mux_name $clock_muxes {
   regsub {_ASAP7_75t_(R|L)$} [[$mux getMaster] getName] {_ASAP7_75t_SL} faster
   replace_cell [get_cells $mux_name] $faster
   $mux setLocation [$pin_box xMin] [expr {[$pin_box yMin] - [dbu 2.0]}]
+  set inverter [$block findInst [regsub {u_cell$} $mux_name u_select_inv]]
+  $inverter setLocation [expr {[$pin_box xMin] - [[$inverter getMaster] getWidth]}] [expr {[$pin_box yMin] - [dbu 2.0]}]
 }
 detailed_placement
 
