@@ -219,11 +219,16 @@ if {[llength $unplaced] > 0} {
 
 # Going north from the south edge, a sample input first meets rows in the
 # channel above lane 4. Each input of lanes 4 to 7 gets one repeater there,
-# fixed in its lane's slice and kept from repair. Left to repair, the
-# inputs of lanes 6 and 7 took buffers in both channels, two in one of
-# them, and arrived up to 34 ps past their windows at SS. A second repeater
-# above lane 6 took lane 6's inputs past their pins and back, and made
-# lane 7's later, not earlier.
+# fixed in its lane's slice, and the repeater and the port's wire to it
+# are kept from repair. Left to repair, the inputs of lanes 6 and 7 took
+# buffers in both channels, two in one of them, and arrived up to 34 ps
+# past their windows at SS. A second repeater above lane 6 took lane 6's
+# inputs past their pins and back, and made lane 7's later, not earlier.
+# The wires on from the repeaters up to lanes 5 to 7 are kept too, but
+# lane 4's short way back down stays open to repair, which adds its hold
+# delay: with that wire kept, lane 4's inputs ended 3.4 ps inside the 20 ps
+# margin of the early window edge at FF, and with every such wire open,
+# repair put lanes 6 and 7's inputs 36 ps past the late edge.
 
 # Free sites for cells of the given width in the rows inside a box, east
 # first
@@ -309,7 +314,11 @@ foreach number {4 5 6 7} {
     $repeater setOrient $orientation
     $repeater setLocation [dbu $x] [dbu $y]
     $repeater setPlacementStatus FIRM
-    foreach object [list $repeater $net $port_net] {
+    set kept [list $repeater $port_net]
+    if {$number != 4} {
+      lappend kept $net
+    }
+    foreach object $kept {
       $object setDoNotTouch 1
     }
     incr repeaters
