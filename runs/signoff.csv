@@ -27,19 +27,19 @@ dpd_lane_rev2,synth_cells,21961
 dpd_lane_rev2,timed_endpoints,13196
 dpd_lane_rev2,wire_length_um,100027
 dpd_lane_rev3,bench_lane_gsps,1.50015
-dpd_lane_rev3,cell_area_um2,3531.87
+dpd_lane_rev3,cell_area_um2,3521.54
 dpd_lane_rev3,core_area_um2,6481.33
 dpd_lane_rev3,die_area_um2,6732.46
 dpd_lane_rev3,excepted_endpoints,0
 dpd_lane_rev3,exceptions,6
-dpd_lane_rev3,hold_slack_ns,0.009221
+dpd_lane_rev3,hold_slack_ns,0.008705
 dpd_lane_rev3,period_ns,0.6666
-dpd_lane_rev3,power_mw,51.4873
-dpd_lane_rev3,setup_slack_ns,0.011738
-dpd_lane_rev3,standard_cell_power_mw,22.246
-dpd_lane_rev3,synth_cells,23843
-dpd_lane_rev3,timed_endpoints,13196
-dpd_lane_rev3,wire_length_um,101451
+dpd_lane_rev3,power_mw,51.3781
+dpd_lane_rev3,setup_slack_ns,0.005424
+dpd_lane_rev3,standard_cell_power_mw,22.1377
+dpd_lane_rev3,synth_cells,23729
+dpd_lane_rev3,timed_endpoints,13208
+dpd_lane_rev3,wire_length_um,101133
 dpd_top,bench_lane_gsps,1.41004
 dpd_top,bench_link_latency_cycles,15
 dpd_top,cell_area_um2,7060.22
