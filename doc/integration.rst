@@ -59,6 +59,7 @@ Pins                            Edge                        Layer
 ==============================  ==========================  =======
 ``sin0_*`` to ``sin3_*``        west, beside lanes 0 to 3   M4
 ``sin4_*`` to ``sin7_*``        east, beside lanes 4 to 7   M4
+                                (south in revision 3.0)
 ``sout0_*`` to ``sout3_*``      notch, east-facing edge     M4
 ``sout4_*`` to ``sout7_*``      notch, north-facing edge    M5
 ``clk_dsp``, ``rst_dsp_n``      inner corner of the L       M5
@@ -376,8 +377,14 @@ gives for the benches' workloads.
 
 Revision 3.0 is the 1.5 GHz grade of revision 2.0 (section 12 of the
 specification): clk_dsp at 666.6 ps and each ``soutL_clk`` at 1333.2 ps.
-Its ports, register map, ID and pins are those of revision 2.0, and every
-port behaves alike in cycles. ``make handoff-rev3`` builds its views, and
+Its ports, register map and ID are those of revision 2.0, and every port
+behaves alike in cycles, except that a refusal that crosses a fetch start
+holds that fetch back and a disabled lane accepts at most one slot after
+``kctl_enable`` falls (interface document, sections 4.1 and 4.3). The
+sample inputs of lanes 4 to 7 enter on the south edge on M5, lane 4's at
+x = 298.8 to 311.4 um, lane 5's at 311.7 to 324.3 um, lane 6's at 324.7
+to 337.3 um and lane 7's at 337.6 to 350.3 um. Every other pin is placed
+as in section 2. ``make handoff-rev3`` builds its views, and
 ``make handoff`` builds them beside those of the earlier revisions. The
 views are listed in the following table.
 
@@ -422,14 +429,14 @@ are -15 to 430 ps for ``sin_*`` and ``scan_in*``, 10 to 360 ps for
 ``fch_*`` and ``sysref``, 10 to 420 ps for ``kctl_*`` and 50 to 480 ps
 for ``rst_dsp_n``, counted from the mean clk_dsp edge of the lane's
 registers, which lies the lane's mean insertion after its clock pin
-(``build/dpd_lane_rev3/insertion.txt``: 163.9 ps at SS, 99.6 ps at FF).
+(``build/dpd_lane_rev3/insertion.txt``: 163.8 ps at SS, 99.1 ps at FF).
 A top of revision 3.0 bounds every lane input to these windows in its
 flow and stops on one outside. The sample outputs have their hold edge at the forwarded clock
 inside the lane, and the top repairs hold on its own routes to the ports.
 
-The figures of revision 3.0 come from sign-off runs 103 (lane) and 104
+The figures of revision 3.0 come from sign-off runs 116 (lane) and 117
 (top), both SIGNOFF PASS, and the project's checks of the same build
-(``make check-rev3``, written to ``build/checks/rev3``), as record R13
+(``make check-rev3``, written to ``build/checks/rev3``), as record R14
 gives them. They are listed in the following table beside those of
 revision 2.0.
 
@@ -444,15 +451,15 @@ revision 2.0.
    * - clk_dsp port to top registers, SS
      - at most 380 ps
      - 330.9 ps
-     - 296.0 ps; 314.9 ps with the RAM clock pins
+     - 297.1 ps
    * - Top skew of clk_dsp, SS
      - at most 60 ps
      - 39.3 ps; 54.1 ps with the RAM clock pins
-     - 36.1 ps; 55.0 ps with the RAM clock pins
+     - 45.1 ps
    * - Lane clock pins, SS
      - at most 190 ps
      - mean 109.4 ps, spread 6.3 ps
-     - mean 112.8 ps, spread 3.0 ps
+     - mean 115.0 ps, spread 7.9 ps
    * - Static drop VDD, top and sum
      - 2%, 3%
      - 1.39%, 1.90%
@@ -464,20 +471,20 @@ revision 2.0.
    * - Power of the lane (E)
      - (goal 52.1 mW)
      - 47.85 mW
-     - 51.49 mW
+     - 51.38 mW
    * - Power of the top, lanes included (E)
      - (goal 532 mW)
      - 465.02 mW
-     - 498.73 mW
+     - 500.22 mW
    * - Standard cells of the top
      - (goal 27.7 mW)
      - 20.83 mW
-     - 21.69 mW
+     - 24.05 mW
    * - Hold-fix buffers of the top
      - below 7%
      - 1.39%
-     - 2.27%
+     - 2.56%
    * - Top scan chains
      - within 1 flop
      - 484 to 485
-     - 484 to 485 flops
+     - 489 to 490 flops

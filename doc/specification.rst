@@ -768,8 +768,9 @@ Revision  ID          Change                                          Layout
                                                                       added by script (section 9)
 2.0       0x44500002  clock gates of RAMs and register groups         both levels built again by the flow
                       (section 11)                                    on the floorplans of 1.0
-3.0       0x44500002  clk_dsp of 666.6 ps, 1.5 GS/s per lane          both levels built again by the flow
-                      (section 12)                                    on the floorplans of 1.0
+3.0       0x44500002  clk_dsp of 666.6 ps, 1.5 GS/s per lane, a       both levels built again by the flow,
+                      refusal that crosses a launch and the sample    the top's sample inputs of lanes 4
+                      ready after a disable (section 12)              to 7 on the south edge
 ========  ==========  ==============================================  ==================================
 
 9 Functional ECO 1
@@ -1285,9 +1286,27 @@ On the lane the worst paths after repair were the complex multipliers'
 partial products and the blend (+24.9 ps and up). On the top they were
 the sample outputs of the lanes in the east, at -37.7 ps, which the lane's
 sample output hold buffers caused, and the store's read crossbar followed
-at +34.5 ps. No path needed logic moved between register stages, so the
-RTL of revision 3.0 is that of revision 2.0. Its patch (``rev3/rtl.patch``)
-sets only the clock period and the constraints in the design descriptions.
+at +34.5 ps. No path needed logic moved between register stages. The
+patch of revision 3.0 (``rev3/rtl.patch``) sets the clock period and the
+constraints in the design descriptions, and changes the lane's kernel
+control in two places.
+
+A refusal reaches the sequencer two cycles after the lane refuses, and a
+launch reaches the kernel switch two cycles after the sequencer makes it.
+A refusal that the sequencer sees one to three cycles after a launch was
+therefore made before that launch reached the lane. The kernel switch
+keeps the spoil of a refusal through any load in the three cycles after
+it (``refused_age_q``), so that fetch fills the idle half but leaves
+``kst_ready`` clear. The sequencer sets its last entry fetched back to the
+one before the launch (``launch_age_q``, ``fetched_before_q``), and its
+search starts from there once the fetch has ended and the lane reports its
+idle half free.
+
+The lane's ``sin_tready`` register takes ``kctl_enable`` from the port as
+well as from the boundary register, so it falls at the edge after the one
+that first samples ``kctl_enable`` low, and at most one slot is accepted
+after the fall. The port's path to that register lies inside the
+``kctl_*`` window.
 
 12.3 Clock arrivals and lane windows
 ------------------------------------
@@ -1326,7 +1345,8 @@ routed offset lies above the target. On two layouts whose netlists came
 from different syntheses (record R13, section 3.3) the routed offsets
 were 162.4 and 156.9 ps, the top registers' mean moved by 3.7 ps and no
 lane clock pin by more than 3.5 ps. Before the delay chain, the mean moved
-by 20 to 40 ps from one layout to the next.
+by 20 to 40 ps from one layout to the next. The layout with the south
+sample inputs (record R14) reads 155.3 ps.
 
 Each window is derived from these arrivals on the final layouts by flat
 timing of both levels (``make check-rev3``), with 20 ps or more between
@@ -1339,17 +1359,19 @@ following table.
 =====================  ==================  ==================  ==============  ==============
 Lane inputs            Earliest (FF)       Latest (SS)         Window          Margins
 =====================  ==================  ==================  ==============  ==============
-``sin_*``              14.9 ps             386.7 ps            -15 to 430 ps   29.9, 43.3 ps
-``scan_in*``           18.9 ps             384.4 ps            -15 to 430 ps   33.9, 45.6 ps
-``fch_*``              41.4 ps             279.0 ps            10 to 360 ps    31.4, 81.0 ps
-``kctl_*``             41.2 ps             287.3 ps            10 to 420 ps    31.2, 132.7 ps
-``sysref``             43.2 ps             220.6 ps            10 to 360 ps    33.2, 139.4 ps
-``rst_dsp_n``          120.4 ps            408.7 ps            50 to 480 ps    70.4, 71.3 ps
+``sin_*``              6.7 ps              381.5 ps            -15 to 430 ps   21.7, 48.5 ps
+``scan_in*``           9.1 ps              387.0 ps            -15 to 430 ps   24.1, 43.0 ps
+``fch_*``              39.7 ps             299.1 ps            10 to 360 ps    29.7, 60.9 ps
+``kctl_*``             39.7 ps             334.6 ps            10 to 420 ps    29.7, 85.4 ps
+``sysref``             46.1 ps             214.5 ps            10 to 360 ps    36.1, 145.5 ps
+``rst_dsp_n``          101.0 ps            405.0 ps            50 to 480 ps    51.0, 75.0 ps
 =====================  ==================  ==================  ==============  ==============
 
-The lane keeps 40.5 ps of setup at SS on ``kctl_*`` with its 420 ps edge,
-and 12.8 ps (``sin_*``) and 16.0 ps (``scan_in*``) of hold at FF with
-their -15 ps edges.
+The flow bounds only the functional windows. In scan shift at SS the
+sample and chain inputs reach the late edge of the lane's 3.2 ns shift
+window with 5.8 ps and 0.0 ps to spare (lane 0's ``scan_in[5]``, behind
+two hold buffers that functional mode asks for), and the lane's own shift
+paths from them keep 1.55 ns.
 
 The capture of the samples closes at SS as follows. The setup edge of
 the window is 430 ps after the mean edge. The longest lane path is
@@ -1361,7 +1383,7 @@ The capture flop's setup takes 22.4 ps and the uncertainty 20 ps, and the
 flop is clocked 25.4 ps before the lane's mean edge, within the sign-off
 command's 30 ps of port-register spread. Together that is 659.2 ps of the
 666.6 ps period, so the capture keeps 7.4 ps on paper, and the routed
-lane of sign-off run 101 keeps 12.8 ps.
+lane of sign-off run 116 keeps 5.4 ps.
 
 The top's flow holds the windows. The lane's timing view holds the lane
 only to its real input paths, which are shorter than its windows, so the
@@ -1399,6 +1421,16 @@ Both levels are laid out again from synthesis at 666.6 ps on the
 floorplans of release 1.0, and the lane keeps every pin of release 1.0's
 abstract (``make rev3-pins``). The flows of the grade differ from revision
 2.0's as follows.
+
+* The sample inputs of lanes 4 to 7 enter on the south edge of the
+  south-east arm, on M5, in one slice of 12.96 um per lane that ends 1 um
+  from the east corner, lane 7's nearest the corner. Their wires climb to
+  M7 over lane 4, since the lanes block M1 to M6, and each input passes
+  one BUFx12f repeater that the floorplan fixes in the channel above lane
+  4 and keeps from repair. The lanes' pins are then reached along the east
+  strip. Left to repair, the inputs of lanes 6 and 7 took two to five
+  buffers each in both channels and reached their lanes up to 34 ps past
+  the window. The chain pins of these lanes stay on the east edge.
 
 * The top's registers take their clock two tree levels above the lane
   tap nearest the root multiplexer, through the delay chain of section
@@ -1461,3 +1493,15 @@ pseudo-random state, because the reset handshakes of the clock crossings
 have no reset of their own. With the overlap handling broken in a copy of
 the RTL the test fails on the clear sums and the store counts alone
 (``make rev3-overlaps-own-scripts``).
+
+A second testbench of the project's own (``tb/dpd_top_events_tb.sv``,
+``make rev3-events``) holds the mends of section 12.2 at the top's
+ports. Its runs send a stray tag 3 to 8 cycles after an accepted one, a
+second refusal 5 to 9 cycles after a first and a stray 4 to 8 cycles after
+a blend is done, and disable lanes 4 to 7 with a sample on every edge,
+once with a tag in the last slot accepted. Each run checks the counts and
+status over the ring and every accepted slot against the reference model.
+``make rev3-events-scripts`` runs them on a copy with the mends taken
+back, where the ten runs that cross a launch or disable a lane must fail
+with their listed errors, and ``make rev3-events-mutant`` on the lane
+draw's survivor with the refusal age stuck at 0.

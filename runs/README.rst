@@ -11,7 +11,7 @@ listed in the following table. ``signoff.csv`` holds the main figures of
 runs 27 and 28 (release 1.0) and of run 39 (revision 1.1), as the
 sign-off command wrote them with ``--record``, renewed for the bench and
 power groups by runs 50, 51 and 56, those of runs 63 and 75
-(revision 2.0) and those of runs 103 and 104 (revision 3.0). Its record check compares later runs
+(revision 2.0) and those of runs 116 and 117 (revision 3.0). Its record check compares later runs
 with it. Slacks are at SS for setup and the worst
 corner for hold; a dash marks a figure that the run did not reach.
 
@@ -177,8 +177,11 @@ Run   Level          Checks                    WNS (ps)    Hold (ps)  Power mW  
 For runs 65 to 70 the slack columns give the mutants caught of 30 and of
 20 in control logic. Run 72 failed its electrical check (trial T7).
 
-Runs 77 to 111 belong to revision 3.0 (records R12 and R13). Runs 105
-to 111 are release 3.0, one ``make signoff`` from a clean checkout. Runs 77 to 81 are
+Runs 77 to 117 belong to revision 3.0 (records R12 to R14). Runs 105
+to 111 are release 3.0, one ``make signoff`` from a clean checkout, and
+runs 113 to 117 the grade with its mends and south pins. Run 113 was
+stopped after its electrical check failed, and run 114 failed its goal
+on the lane's standard cells (22.45 mW). Runs 77 to 81 are
 ``make signoff`` from a clean checkout of release 2.0. They are listed in
 the following table.
 
@@ -214,6 +217,11 @@ Run     Level          Checks                    WNS (ps)    Hold (ps)  Power mW
 110     dpd_top_eco1   full, release 3.0 run     +20.4       +4.0       643.85     7,084          r13_rev3_closure
 111     dpd_top_rev2   full, release 3.0 run     +18.9       +5.2       465.02     6,971          r13_rev3_closure
 112     dpd_lane_rev3  full, comment corrected   +11.7       +9.2       51.49      3,532          r13_rev3_closure
+113     dpd_lane_rev3  full, mended RTL          .           .          .          .              r14_rev3_mends
+114     dpd_lane_rev3  full, no gate clones      +1.9        +8.2       51.69      3,537          r14_rev3_mends
+115     dpd_lane_rev3  full, leaves of 64        +5.4        +8.7       51.38      3,522          r14_rev3_mends
+116     dpd_lane_rev3  full, recorded, final     +5.4        +8.7       51.38      3,522          r14_rev3_mends
+117     dpd_top_rev3   full, recorded, final     +20.8       +5.2       500.22     7,298          r14_rev3_mends
 ======  =============  ========================  ==========  =========  =========  =============  ===========
 
 For runs 95 to 98 the slack columns give the mutants caught of 30 and of
@@ -222,6 +230,6 @@ For runs 95 to 98 the slack columns give the mutants caught of 30 and of
 99 failed its electrical check (slew at 12 test enable pins), and its
 figures were not kept in ``signoff.csv``. Run 102 failed its levels
 check, because the lane's GDS had been written again after run 101, and
-its rows were dropped. Runs 103 and 104 hold the recorded figures of
-revision 3.0.
+its rows were dropped. Runs 103 and 104 held the recorded figures of
+release 3.0, and runs 116 and 117 hold those of revision 3.0 since.
 

@@ -91,18 +91,18 @@ dpd_top_rev2,timed_endpoints,40362
 dpd_top_rev2,wire_length_um,1.17896e+06
 dpd_top_rev3,bench_lane_gsps,1.50015
 dpd_top_rev3,bench_link_latency_cycles,15
-dpd_top_rev3,cell_area_um2,7174.05
+dpd_top_rev3,cell_area_um2,7297.45
 dpd_top_rev3,core_area_um2,147568
 dpd_top_rev3,die_area_um2,149239
-dpd_top_rev3,excepted_endpoints,1455
+dpd_top_rev3,excepted_endpoints,1445
 dpd_top_rev3,exceptions,21
-dpd_top_rev3,hold_slack_ns,0.004733
+dpd_top_rev3,hold_slack_ns,0.005231
 dpd_top_rev3,max_delays_ns,13.2266
 dpd_top_rev3,multicycles,3
 dpd_top_rev3,period_ns,0.6666
-dpd_top_rev3,power_mw,498.727
-dpd_top_rev3,setup_slack_ns,0.024966
-dpd_top_rev3,standard_cell_power_mw,21.6858
-dpd_top_rev3,synth_cells,30165
-dpd_top_rev3,timed_endpoints,40368
-dpd_top_rev3,wire_length_um,1.17877e+06
+dpd_top_rev3,power_mw,500.215
+dpd_top_rev3,setup_slack_ns,0.020752
+dpd_top_rev3,standard_cell_power_mw,24.0479
+dpd_top_rev3,synth_cells,30270
+dpd_top_rev3,timed_endpoints,40660
+dpd_top_rev3,wire_length_um,1.17908e+06
