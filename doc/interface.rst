@@ -57,9 +57,9 @@ logic, and chains 16+8L to 23+8L to lane L. In the functional mode
 ``scan_mode`` and ``scan_en`` are held low.
 
 The clock rates above are those of release 1.0 to revision 2.0, for
-1.41 GS/s per lane. Revision 3.0 is a faster grade with the same ports,
-registers and behaviour in cycles, listed in the following table. The
-other clocks and every port delay are unchanged.
+1.41 GS/s per lane. Revision 3.0 is a faster grade with the same ports
+and registers. Its clocks are listed in the following table. The other
+clocks and every port delay are unchanged.
 
 =============  ===========================  =========================
 Clock          Release 1.0 to revision 2.0  Revision 3.0
@@ -110,8 +110,10 @@ sampled high after having been sampled low. After each reset of clk_dsp,
 and after each re-arm of a lane, the first such edge S sets that lane's
 phase: clk_linkL then rises at edges S + 8 + 2k. S counts from the first
 edge that samples ``rst_dsp_n`` high (the edge before it may count too)
-or, after a re-arm, from the 17th edge after the last one at which
-``sinL_tready`` was high; PHASE_LOCKED reads 0 from the re-arm until then.
+or, after a re-arm of a lane whose ``sinL_tready`` is high, from the 17th
+edge after the last one at which it was high; PHASE_LOCKED reads 0 from
+the re-arm until then. After a re-arm of a lane whose ``sinL_tready`` is
+already low, which edge counts first is free.
 The lane's phase is taken when its clk_link has risen once in that phase,
 and ``sinL_tready`` rises at the edge after.
 
@@ -376,11 +378,11 @@ A reset of one domain alone has these effects in the others:
   Lanes and the ring are not affected. The reports that it drops are never
   applied, so neither TLM_COUNT nor TLM_SATURATED counts them, and neither
   register is cleared.
-* ``rst_ring_n``: the ring output is idle (frame low, data zero) from the
-  third clk_ring edge after the assertion until the tenth after the
-  release, and bytes that arrive at the first two edges after the release
-  are dropped. An access that had reached the clk_dsp side completes there,
-  and its answer is dropped.
+* ``rst_ring_n``: the ring output, as the next node samples it, is idle
+  (frame low, data zero) from the fourth clk_ring edge after the assertion
+  through the tenth after the release, and bytes that arrive at the first
+  two edges after the release are dropped. An access that had reached the
+  clk_dsp side completes there, and its answer is dropped.
 
 The clk_tlm synchronizer is cleared by ``rst_tlm_n`` without a clock edge.
 A pulse of ``rst_tlm_n`` of any length, even while clk_tlm is stopped,

@@ -1255,11 +1255,11 @@ section 5.
 12.1 Clocks and rate
 --------------------
 
-Revision 3.0 is the 1.5 GHz grade of revision 2.0. Its function, ports,
-register map, ID 0x44500002, memories, outlines and lane pins are those of
-revision 2.0, and every port keeps its timing in cycles, so the link
-latency stays 15 clk_dsp cycles in every lane. Its clocks are listed in the
-following table.
+Revision 3.0 is the 1.5 GHz grade of revision 2.0. Its ports, register
+map, ID 0x44500002, memories, outlines and lane pins are those of revision
+2.0, its function and port timing in cycles differ only by the two mends
+of section 12.2, and the link latency stays 15 clk_dsp cycles in every
+lane. Its clocks are listed in the following table.
 
 ==============================  ==================  ==================
 Clock                           Revision 2.0        Revision 3.0
