@@ -7,7 +7,7 @@ set cases_dir  $rev3_repo/tests/cases
 set report_dir $::env(LIMITS_CASES_DIR)
 
 stage_load_scenes final
-read_modes_without_windows [list func $sdc_file]
+read_modes_without_windows [list func $sdc_file shift $shift_sdc_file]
 set_mode func
 read_spef $build_dir/final.spef
 
@@ -35,9 +35,13 @@ expect_failure windows "*lie outside their windows*" {
   check_lane_windows $cases_dir/lane_windows_kctl_early.toml $lane_insertion_file $report_dir/kctl_early.windows
 }
 
+expect_failure testers "*tester inputs lie outside their shift windows*" {
+  check_tester_windows $cases_dir/lane_windows_scan_late.toml $lane_insertion_file $report_dir/scan_late.testers
+}
+
 expect_failure insertion "*gives no insertion at fast*" {
   set handle [open $report_dir/insertion_slow_only.txt w]
-  puts $handle "slow     163.9  2934"
+  puts $handle "func   slow       163.9  2934"
   close $handle
   check_lane_windows $lane_budget_file $report_dir/insertion_slow_only.txt $report_dir/insertion.windows
 }

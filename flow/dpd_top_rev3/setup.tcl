@@ -87,6 +87,16 @@ set lane_insertion_file  $::env(LAYOUT_LANE)/insertion.txt
 set window_late_margin   45
 set window_early_margin  20
 
+# The tester drives these lane inputs in shift. Once the routed repair and
+# power recovery are done, each that ends within the late margin (ps) of
+# its shift window at SS gets low-threshold buffers, and the window check
+# judges them against their shift windows too. The margin is the wider,
+# because on the layout of sign-off run 117 flat timing read lane 0's
+# tester inputs 30 to 31 ps later at SS than the top did through the
+# lane's view and its clk_scan insertion.
+set tester_input_patterns {sin_t* scan_in*}
+set tester_late_margin    60
+
 # Once the tree stands, each reading of the modes bounds the lane inputs
 # to their windows in func, so that every repair and the power recovery
 # keep them.
@@ -100,7 +110,8 @@ proc read_modes_behind_tree {modes} {
   apply_window_budgets $lane_budget_file $lane_insertion_file $window_late_margin $window_early_margin
 }
 
-# Both checks run after the tree and after the routed repair. A stage that
+# The window and electrical checks run after the tree and after the
+# routed repair. A stage that
 # fails them keeps its database under another name and stops.
 proc check_stage_limits {stage {edges {early late}}} {
   global build_dir lane_budget_file lane_insertion_file
@@ -108,6 +119,7 @@ proc check_stage_limits {stage {edges {early late}}} {
   report_clock_arrivals $build_dir/reports/$stage.arrivals
   if {[catch {
     check_lane_windows $lane_budget_file $lane_insertion_file $build_dir/reports/$stage.windows $edges
+    check_tester_windows $lane_budget_file $lane_insertion_file $build_dir/reports/$stage.testers $edges
     check_electrical $build_dir/reports/$stage.electrical
   } message]} {
     write_db $build_dir/$stage.failed.odb

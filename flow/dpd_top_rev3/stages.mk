@@ -78,6 +78,6 @@ rev3-limits-scripts: $(REV3_TOP)/final.odb
 	@$(REV3_LAYOUT_ENV_dpd_top) LIMITS_CASES_DIR=$(CURDIR)/$(REV3_TOP)/cases $(PNR_RUN) flow/dpd_top_rev3/limits_cases.tcl \
 	  > $(REV3_TOP)/cases/cases.log 2>&1; status=$$?; \
 	grep -h '^limits_cases:' $(REV3_TOP)/cases/cases.log; \
-	test $$status -eq 0 && test $$(grep -c 'fails as expected' $(REV3_TOP)/cases/cases.log) -eq 3 \
+	test $$status -eq 0 && test $$(grep -c 'fails as expected' $(REV3_TOP)/cases/cases.log) -eq 4 \
 	  || { echo "rev3-limits-scripts: a report passed a bad input or did not run ($(REV3_TOP)/cases/cases.log)"; exit 1; }
-	@echo "rev3-limits-scripts: the window and electrical reports failed on every bad input"
+	@echo "rev3-limits-scripts: the window, tester window and electrical reports failed on every bad input"
