@@ -434,9 +434,9 @@ A top of revision 3.0 bounds every lane input to these windows in its
 flow and stops on one outside. The sample outputs have their hold edge at the forwarded clock
 inside the lane, and the top repairs hold on its own routes to the ports.
 
-The figures of revision 3.0 come from sign-off runs 116 (lane) and 117
+The figures of revision 3.0 come from sign-off runs 118 (lane) and 119
 (top), both SIGNOFF PASS, and the project's checks of the same build
-(``make check-rev3``, written to ``build/checks/rev3``), as record R14
+(``make check-rev3``, written to ``build/checks/rev3``), as record R15
 gives them. They are listed in the following table beside those of
 revision 2.0.
 

@@ -1359,18 +1359,27 @@ following table.
 =====================  ==================  ==================  ==============  ==============
 Lane inputs            Earliest (FF)       Latest (SS)         Window          Margins
 =====================  ==================  ==================  ==============  ==============
-``sin_*``              6.7 ps              381.5 ps            -15 to 430 ps   21.7, 48.5 ps
-``scan_in*``           9.1 ps              387.0 ps            -15 to 430 ps   24.1, 43.0 ps
+``sin_*``              6.7 ps              379.1 ps            -15 to 430 ps   21.7, 50.9 ps
+``scan_in*``           9.1 ps              380.4 ps            -15 to 430 ps   24.1, 49.6 ps
 ``fch_*``              39.7 ps             299.1 ps            10 to 360 ps    29.7, 60.9 ps
 ``kctl_*``             39.7 ps             334.6 ps            10 to 420 ps    29.7, 85.4 ps
 ``sysref``             46.1 ps             214.5 ps            10 to 360 ps    36.1, 145.5 ps
 ``rst_dsp_n``          101.0 ps            405.0 ps            50 to 480 ps    51.0, 75.0 ps
 =====================  ==================  ==================  ==============  ==============
 
-The flow bounds only the functional windows. In scan shift at SS the
-sample and chain inputs reach the late edge of the lane's 3.2 ns shift
-window with 5.8 ps and 0.0 ps to spare (lane 0's ``scan_in[5]``, behind
-two hold buffers that functional mode asks for), and the lane's own shift
+In scan shift the tester drives the sample and chain inputs from the
+falling clk_scan edge, and the lane's 3.2 ns shift window gives the top
+0.2 ns beyond the tester's 3 ns for its wires, its buffers and the
+difference between its reference edge and the lane's mean edge. Near
+lane 0 that difference is about 90 ps at SS, and on a short port path
+there the hold buffers that functional mode asks for take most of the
+rest. The top's routed stage therefore gives each tester input that ends
+within 60 ps of the late edge at SS, as its session reads it through the
+lane's view, the low-threshold flavor of the buffers before it, unless
+that brings its earliest functional arrival at FF within 20 ps of its
+window. The flavors share one outline and pin shapes, so no route
+changes. On the final layout flat timing at SS puts the chain and sample
+inputs 21.9 and 23.0 ps inside the late edge, and the lane's own shift
 paths from them keep 1.55 ns.
 
 The capture of the samples closes at SS as follows. The setup edge of

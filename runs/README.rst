@@ -11,7 +11,7 @@ listed in the following table. ``signoff.csv`` holds the main figures of
 runs 27 and 28 (release 1.0) and of run 39 (revision 1.1), as the
 sign-off command wrote them with ``--record``, renewed for the bench and
 power groups by runs 50, 51 and 56, those of runs 63 and 75
-(revision 2.0) and those of runs 116 and 117 (revision 3.0). Its record check compares later runs
+(revision 2.0) and those of runs 118 and 119 (revision 3.0). Its record check compares later runs
 with it. Slacks are at SS for setup and the worst
 corner for hold; a dash marks a figure that the run did not reach.
 
@@ -222,6 +222,8 @@ Run     Level          Checks                    WNS (ps)    Hold (ps)  Power mW
 115     dpd_lane_rev3  full, leaves of 64        +5.4        +8.7       51.38      3,522          r14_rev3_mends
 116     dpd_lane_rev3  full, recorded, final     +5.4        +8.7       51.38      3,522          r14_rev3_mends
 117     dpd_top_rev3   full, recorded, final     +20.8       +5.2       500.22     7,298          r14_rev3_mends
+118     dpd_lane_rev3  full, recorded, final     +5.4        +8.7       51.38      3,522          r15_rev3_testers
+119     dpd_top_rev3   full, recorded, final     +20.8       +5.2       500.22     7,298          r15_rev3_testers
 ======  =============  ========================  ==========  =========  =========  =============  ===========
 
 For runs 95 to 98 the slack columns give the mutants caught of 30 and of
@@ -231,5 +233,7 @@ For runs 95 to 98 the slack columns give the mutants caught of 30 and of
 figures were not kept in ``signoff.csv``. Run 102 failed its levels
 check, because the lane's GDS had been written again after run 101, and
 its rows were dropped. Runs 103 and 104 held the recorded figures of
-release 3.0, and runs 116 and 117 hold those of revision 3.0 since.
+release 3.0. Runs 116 and 117 held those of revision 3.0 until runs 118
+and 119 wrote them again, the lane's unchanged and the top's power and
+standard-cell power 0.001 mW higher.
 

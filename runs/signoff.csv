@@ -100,9 +100,9 @@ dpd_top_rev3,hold_slack_ns,0.005231
 dpd_top_rev3,max_delays_ns,13.2266
 dpd_top_rev3,multicycles,3
 dpd_top_rev3,period_ns,0.6666
-dpd_top_rev3,power_mw,500.215
+dpd_top_rev3,power_mw,500.216
 dpd_top_rev3,setup_slack_ns,0.020752
-dpd_top_rev3,standard_cell_power_mw,24.0479
+dpd_top_rev3,standard_cell_power_mw,24.0487
 dpd_top_rev3,synth_cells,30270
 dpd_top_rev3,timed_endpoints,40660
 dpd_top_rev3,wire_length_um,1.17908e+06
