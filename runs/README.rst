@@ -177,9 +177,11 @@ Run   Level          Checks                    WNS (ps)    Hold (ps)  Power mW  
 For runs 65 to 70 the slack columns give the mutants caught of 30 and of
 20 in control logic. Run 72 failed its electrical check (trial T7).
 
-Runs 77 to 117 belong to revision 3.0 (records R12 to R14). Runs 105
+Runs 77 to 126 belong to revision 3.0 (records R12 to R15). Runs 105
 to 111 are release 3.0, one ``make signoff`` from a clean checkout, and
-runs 113 to 117 the grade with its mends and south pins. Run 113 was
+runs 113 to 119 the grade with its mends, south pins and tester input
+buffers. Runs 120 to 126 are one ``make signoff`` of all seven
+configurations from a clean checkout of commit fff0aa9. Run 113 was
 stopped after its electrical check failed, and run 114 failed its goal
 on the lane's standard cells (22.45 mW). Runs 77 to 81 are
 ``make signoff`` from a clean checkout of release 2.0. They are listed in
@@ -224,6 +226,13 @@ Run     Level          Checks                    WNS (ps)    Hold (ps)  Power mW
 117     dpd_top_rev3   full, recorded, final     +20.8       +5.2       500.22     7,298          r14_rev3_mends
 118     dpd_lane_rev3  full, recorded, final     +5.4        +8.7       51.38      3,522          r15_rev3_testers
 119     dpd_top_rev3   full, recorded, final     +20.8       +5.2       500.22     7,298          r15_rev3_testers
+120     dpd_lane       full, release 1.0         +2.6        +3.4       57.56      3,406          r15_rev3_testers
+121     dpd_lane_rev3  full, release             +5.4        +8.7       51.38      3,522          r15_rev3_testers
+122     dpd_lane_rev2  full, revision 2.0        +3.5        +0.4       47.85      3,425          r15_rev3_testers
+123     dpd_top        full, release 1.0         +21.9       +4.0       643.82     7,060          r15_rev3_testers
+124     dpd_top_rev3   full, release             +20.8       +5.2       500.22     7,298          r15_rev3_testers
+125     dpd_top_eco1   full, revision 1.1        +20.4       +4.0       643.85     7,084          r15_rev3_testers
+126     dpd_top_rev2   full, revision 2.0        +18.9       +5.2       465.02     6,971          r15_rev3_testers
 ======  =============  ========================  ==========  =========  =========  =============  ===========
 
 For runs 95 to 98 the slack columns give the mutants caught of 30 and of

@@ -195,7 +195,46 @@ run 119 (twelve threads), and passed its 66 steps in 2,023 s:
   byte, and so does the step's report.
 * ``rev3-limits-scripts`` saw all four reports fail on their bad inputs.
 
-8 Open and not run
+8 All configurations
+====================
+
+``make signoff`` ran from a clean clone of commit fff0aa9 beside the
+locked files, with an empty build folder, ``SIGNOFF_AT_ONCE=2``,
+``SIGNOFF_JOBS=4`` and ``SIGNOFF_CORES=6``. It rebuilt release 1.0,
+revision 1.1 and revisions 2.0 and 3.0 from their sources and judged the
+seven configurations, the grade's two with ``--release``. Every run
+ended SIGNOFF PASS with its record check, and ``make check``,
+``check-eco``, ``check-rev2``, ``check-rev3`` and ``check-frozen``
+passed, in 7,493 s. The runs are listed in the following table.
+
+=====  ==============  ==========  =========  ==========  ==============================================
+Run    Level           Setup SS    Hold       Power       Verdict
+=====  ==============  ==========  =========  ==========  ==============================================
+120    dpd_lane        +2.6 ps     +3.4 ps    57.56 mW    SIGNOFF PASS, record
+121    dpd_lane_rev3   +5.4 ps     +8.7 ps    51.38 mW    SIGNOFF PASS, ``--release``, record
+122    dpd_lane_rev2   +3.5 ps     +0.4 ps    47.85 mW    SIGNOFF PASS, record
+123    dpd_top         +21.9 ps    +4.0 ps    643.82 mW   SIGNOFF PASS, record
+124    dpd_top_rev3    +20.8 ps    +5.2 ps    500.22 mW   SIGNOFF PASS, ``--release``, record
+125    dpd_top_eco1    +20.4 ps    +4.0 ps    643.85 mW   SIGNOFF PASS, record
+126    dpd_top_rev2    +18.9 ps    +5.2 ps    465.02 mW   SIGNOFF PASS, record
+=====  ==============  ==========  =========  ==========  ==============================================
+
+The setup, hold and power figures equal those of runs 105 to 111 for the
+released configurations and of runs 118 and 119 for the grade. The
+grade's lane and top layouts came out byte for byte as those of runs 118
+and 119 (DEF and netlist).
+The last lines were as follows:
+
+.. code-block:: text
+
+   signoff: dpd_lane_rev3 ended, SIGNOFF PASS dpd_lane_rev3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: dpd_top_rev3 ended, SIGNOFF PASS dpd_top_rev3: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: dpd_top_eco1 ended, SIGNOFF PASS dpd_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: check-rev3 passed
+   signoff: check passed
+   signoff: 7493 s in all
+
+9 Open and not run
 ==================
 
 * **Fixed repeaters.** The inputs behind the fixed repeaters of lanes 4
@@ -212,6 +251,5 @@ run 119 (twelve threads), and passed its 66 steps in 2,023 s:
   before the top's reference edge at SS. The clk_scan tree was not
   rebalanced, since moving the lanes' edge later takes margin from the
   early edge of the spine inputs in shift (34.7 ps at FF).
-* **Not rerun.** ``make signoff`` of all seven configurations was not
-  run. The configurations of releases 1.0 to 2.0 are unchanged (``make
-  check-frozen``).
+* **Frozen faults.** Releases 1.0 to 3.0 as released keep the faults of
+  record R14, since their files are frozen or released.
